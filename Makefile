@@ -1,0 +1,151 @@
+# Inula-CLB build
+
+DESIGN      ?= clb
+BUILD       ?= build/$(DESIGN)
+RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
+NUM_THREADS ?= 4
+FLOW_HOME   ?= /opt/orfs/flow
+SDC_FUNC    ?= constraints/$(DESIGN)_func.sdc
+SDC_SHIFT   ?= constraints/$(DESIGN)_shift.sdc
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+
+.PHONY: all
+all: finish
+
+# ---------------------------------------------------------------------------
+# Implementation flow: yosys and openroad, one database per stage in $(BUILD).
+# A stage reruns when the content of its inputs changes, not their dates.
+# ---------------------------------------------------------------------------
+
+export FLOW_HOME
+FLOW_ENV = FLOW_LIB=flow/lib BLOCK_DIR=flow/$(DESIGN) BUILD_DIR=$(BUILD) NUM_THREADS=$(NUM_THREADS) \
+           SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) RTL_FILES="$(RTL_FILES)"
+OPENROAD = $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+STAMP = scripts/stamp.sh
+
+SDC_FILES    = $(SDC_FUNC) $(SDC_SHIFT) $(sort $(wildcard constraints/$(DESIGN)_*.sdc))
+FLOW_COMMON  = flow/lib/kit.tcl flow/lib/common.tcl flow/$(DESIGN)/setup.tcl $(SDC_FILES)
+
+$(BUILD):
+	mkdir -p $@
+
+.PHONY: FORCE
+FORCE:
+
+$(BUILD)/1_synth.stamp: FORCE | $(BUILD)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
+	@$(STAMP) $@ $(RTL_FILES) flow/lib/kit.tcl flow/lib/synth.tcl flow/$(DESIGN)/setup.tcl -- "$(RTL_FILES)" "$$(yosys -V)"
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	$(FLOW_ENV) yosys -q -l $(BUILD)/1_synth.log -c flow/lib/synth.tcl
+
+$(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/floorplan_helpers.tcl flow/$(DESIGN)/floorplan.tcl
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.stamp
+	$(OPENROAD) -log $(BUILD)/2_1_floorplan.log flow/lib/floorplan.tcl
+
+$(BUILD)/2_2_pdn.stamp: $(BUILD)/2_1_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/pdn.tcl
+$(BUILD)/2_2_pdn.odb: $(BUILD)/2_2_pdn.stamp
+	$(OPENROAD) -log $(BUILD)/2_2_pdn.log flow/lib/pdn.tcl
+
+$(BUILD)/3_1_global_place.stamp: $(BUILD)/2_2_pdn.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/global_place.tcl -- $(NUM_THREADS)
+$(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.stamp
+	$(OPENROAD) -log $(BUILD)/3_1_global_place.log flow/lib/global_place.tcl
+
+$(BUILD)/3_2_scan.stamp: $(BUILD)/3_1_global_place.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/scan.tcl
+$(BUILD)/3_2_scan.odb: $(BUILD)/3_2_scan.stamp
+	$(OPENROAD) -log $(BUILD)/3_2_scan.log flow/lib/scan.tcl
+
+$(BUILD)/3_3_place.stamp: $(BUILD)/3_2_scan.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/detail_place.tcl -- $(NUM_THREADS)
+$(BUILD)/3_3_place.odb: $(BUILD)/3_3_place.stamp
+	$(OPENROAD) -log $(BUILD)/3_3_place.log flow/lib/detail_place.tcl
+
+$(BUILD)/4_1_cts.stamp: $(BUILD)/3_3_place.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl -- $(NUM_THREADS)
+$(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.stamp
+	$(OPENROAD) -log $(BUILD)/4_1_cts.log flow/lib/cts.tcl
+
+$(BUILD)/4_cts.stamp: $(BUILD)/4_1_cts.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/cts_repair.tcl flow/lib/repair.tcl -- $(NUM_THREADS)
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
+	$(OPENROAD) -log $(BUILD)/4_cts.log flow/lib/cts_repair.tcl
+
+$(BUILD)/5_1_global_route.stamp: $(BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/global_route.tcl flow/lib/repair.tcl -- $(NUM_THREADS)
+$(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.stamp
+	$(OPENROAD) -log $(BUILD)/5_1_global_route.log flow/lib/global_route.tcl
+
+$(BUILD)/5_2_route.stamp: $(BUILD)/5_1_global_route.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/detail_route.tcl -- $(NUM_THREADS)
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
+	$(OPENROAD) -log $(BUILD)/5_2_route.log flow/lib/detail_route.tcl
+
+$(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/eco.tcl flow/$(DESIGN)/eco.tcl -- $(NUM_THREADS)
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
+	$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/$(DESIGN)/eco.tcl
+
+$(BUILD)/6_final.stamp: $(BUILD)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/finish.tcl
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
+	$(OPENROAD) -log $(BUILD)/6_final.log flow/lib/finish.tcl
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/lib/gds.py
+	$(FLOW_ENV) $(PYTHON_EXE) flow/lib/gds.py $(BUILD)
+
+# Each mode's constraints on a stage database, in a session of their own
+$(BUILD)/%.func.ok: $(BUILD)/%.odb $(BUILD)/%.stamp flow/lib/check_constraints.tcl
+	STAGE=$* MODE=func $(OPENROAD) -log $(BUILD)/$*.func.check.log flow/lib/check_constraints.tcl
+	touch $@
+$(BUILD)/%.shift.ok: $(BUILD)/%.odb $(BUILD)/%.stamp flow/lib/check_constraints.tcl
+	STAGE=$* MODE=shift $(OPENROAD) -log $(BUILD)/$*.shift.check.log flow/lib/check_constraints.tcl
+	touch $@
+
+.PHONY: synth floorplan pdn global_place scan place cts global_route route eco finish
+synth:        $(BUILD)/1_synth.v
+floorplan:    $(BUILD)/2_1_floorplan.odb
+pdn:          $(BUILD)/2_2_pdn.odb
+global_place: $(BUILD)/3_1_global_place.odb
+scan:         $(BUILD)/3_2_scan.odb
+place:        $(BUILD)/3_3_place.odb $(BUILD)/3_3_place.func.ok $(BUILD)/3_3_place.shift.ok
+cts:          $(BUILD)/4_cts.odb $(BUILD)/4_cts.func.ok $(BUILD)/4_cts.shift.ok
+global_route: $(BUILD)/5_1_global_route.odb
+route:        $(BUILD)/5_2_route.odb
+eco:          $(BUILD)/5_3_eco.odb
+finish:       $(BUILD)/6_final.gds
+
+# Constraints and taps of the placed block, as sign-off reads them
+.PHONY: early
+early: $(BUILD)/3_3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_place.odb
+
+# Floorplan and scan targets on the placed block. The second target feeds the check a
+# deliberately wrong utilization and passes only if the check then fails.
+.PHONY: check-floorplan check-floorplan-fails
+check-floorplan: $(BUILD)/3_3_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan-fails: $(BUILD)/3_3_place.odb
+	@if CHECK_OVERRIDES="core_utilization=0.60" $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_fails.log 2>&1; then \
+	    echo "check_floorplan passed a wrong utilization"; exit 1; \
+	else \
+	    grep "FAIL setting_utilization" $(BUILD)/check_floorplan_fails.log && echo "check_floorplan failed as it should"; \
+	fi
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------------------
+# Verification and sign-off
+# ---------------------------------------------------------------------------
+
+# test:
+
+# bench:
+
+# model:
+
+# signoff:

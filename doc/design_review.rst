@@ -1,0 +1,81 @@
+Inula-CLB design review
+=======================
+
+The plan was reviewed before design work by readers who had no part in it.
+They worked concrete cases through the plan and reported only faults they
+could show. A second reading of the plan added five cases, and our own work
+on the specification, the Murphi models and the testbench added more. Every
+finding is listed below with the test or run that covers it. Runs are named
+as the testbench names them (``test=NAME``).
+
+Plan review
+-----------
+
+==== ===================================================== ======== ================================================= ===============================
+id   failing case                                          severity fix                                               covered by
+==== ===================================================== ======== ================================================= ===============================
+R1   A full receive queue takes a bad-CRC frame with the   high     speculative write gated by a not-full flag from   ``test=review`` (full queue,
+     DAT-valid bit set, or a replayed duplicate. The                registered pointers; assertion that an accepted   bad CRC and duplicate, all
+     speculative write lands on the oldest unread entry,            flit never meets a full queue                     128 flits checked out)
+     which then leaves corrupted.
+R2   A toggle handshake at the register port performs no   high     four-phase level handshake; each reset idles its  ``test=resets`` (each reset in
+     access, or an unrequested one, when either end is              own side; ``reg_ack`` masked during core reset;   each cycle of a transfer)
+     reset alone.                                                   a held request is performed once after the reset
+R3   A bridge reset alone leaves the partner in RUN, and   high     INIT frame kind; INIT in RUN that is not a        ``test=review`` (partner reset
+     old frames are accepted after the sequence wraps.              duplicate, an ack outside the window, and         alone, silent partner,
+                                                                    repeated timeouts are fatal                       out-of-window ack)
+R4   Ten receive-queue macros do not fit in one row of     high     two rows of five; staging macros above the TX     floorplan script and
+     the RX half.                                                   logic columns                                     ``make check-floorplan``
+R5   4-bit credit returns at one null frame per 16 cycles  medium   5-bit credit fields                               ``test=review`` (one-way runs
+     starve one-way traffic (15 frames in 16).                                                                        in each direction)
+R6   A control staging depth of 4 runs a REQ-only stream   medium   ``CTL_DEPTH`` kept within 6 to 12, the credit     ``test=review`` (one control
+     at 0.8 flits per cycle.                                        loop derived in the specification                 network at full rate beside
+                                                                                                                      DAT)
+R7   Mesh router credits survive a core reset or FAILED,   medium   the router's credit state shares ``rst_n``        ``test=link_loss``,
+     so the router can hold 16 credits.                             (integration rule); FAILED still accepts and      ``test=resets``
+                                                                    drops flits sent against earlier credits
+R8   Static IR drop over 3% if each bump is one source     medium   bumps on a 40 um pitch, given as points along     sign-off ``ir`` check on the
+     point.                                                         the M9 straps; denser straps over the replay row  routed design
+==== ===================================================== ======== ================================================= ===============================
+
+Second reading of the plan
+--------------------------
+
+==== ===================================================== ======== ================================================= ===============================
+id   failing case                                          severity fix                                               covered by
+==== ===================================================== ======== ================================================= ===============================
+C1   A nearly full queue (127) takes a replayed duplicate  high     the pending write counts towards the not-full     ``test=cases`` (127 flits,
+     speculatively. The next, accepted frame is blocked             flag only if its frame was accepted, selected by  corrupted frame and acks,
+     by the pending count, and the pointer then commits             the registered check result                       back-to-back replay)
+     the duplicate's slot: one flit delivered twice and
+     one lost.
+C2   One side enters RUN before the other has its ack.     high     acks are taken from every good frame in any       ``test=cases`` (asymmetric
+     The other drops every non-INIT frame and never gets            state; a duplicate INIT in RUN is answered with   link-up, lost ack of INIT
+     the ack, so it times out to FAILED.                            a fresh ack; a receiver judges kinds by its own   frame 4)
+                                                                    receive half only
+C3   One bit error in an ack-only frame on a quiet link    high     after an error only sequenced frames are          ``test=cases`` (corrupted
+     makes the receiver drop every later ack, and the               refused; acks are taken from every good frame;    ack-only frame on a quiet
+     sender times out to FAILED.                                    duplicates are acknowledged again                 link)
+C4   The receiver cannot tell when the credit              high     exactly five INIT frames, 0 to 4, with zero       ``test=cases`` (limits 16 and
+     advertisement is complete, so two readings of the              fields where nothing remains; complete when       128 on the two ends),
+     plan disagree.                                                 frame 4 is accepted; RUN continues at 5           ``test=credits``
+C5   The port budgets have no clock reference, and the     medium   outside registers are taken as clocked at the     sign-off ``timing`` (port
+     block's insertion delay uses up the CHI budget.                mean clock arrival of the block's port            budgets from the mean
+                                                                    registers; stated in the interface description    arrival, port skew)
+                                                                    and the SDC
+==== ===================================================== ======== ================================================= ===============================
+
+Our own findings
+----------------
+
+==== ===================================================== ======== ================================================= ===============================
+id   failing case                                          severity fix                                               covered by
+==== ===================================================== ======== ================================================= ===============================
+O1   The partner is reset alone after its INIT frames      low      none. The partner fails as soon as we send any    listed as a limitation in the
+     were acknowledged but before it sent a sequenced               sequenced frame, and we then fail on repeated     specification
+     frame. We take its new INIT frames as duplicates,              timeouts.
+     and on a link with no traffic from our side both
+     ends wait.
+O2   A flit sent by the mesh without a credit would        low      dropped and counted in ``LOST_FLITS``             ``test=link_loss``
+     overfill the staging.
+==== ===================================================== ======== ================================================= ===============================

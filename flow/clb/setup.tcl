@@ -1,0 +1,53 @@
+# Inula-CLB block settings
+
+set design clb
+set clock_period_ps 1000
+
+# synthesis
+set synth_parameters {}
+set clock_gate_min_width 16
+set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+set slvt_share_max 0.35
+
+# floorplan
+set core_utilization 0.46
+set core_aspect 0.5
+set core_margin 1.08
+set macro_halo 2.0
+set macro_channel_min 14.0
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# power grid
+set pdn_rail_layers {M1 M2}
+set pdn_strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set pdn_strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 0.5}
+set pdn_strap_m7 {width 0.544 spacing 0.256 pitch 21.6 offset 2.0}
+set pdn_strap_m8 {width 1.6 spacing 2.4 pitch 20.0 offset 5.0}
+set pdn_strap_m9 {width 1.6 spacing 18.4 pitch 40.0 offset 10.0}
+set pdn_replay_m8 {width 1.6 spacing 2.4 pitch 10.0 offset 2.0}
+set pdn_dense_macros {fakeram_256x128}
+
+# placement
+set place_density 0.60
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# routing
+set route_layer_adjustment 0.25
+
+# scan
+set scan_chain_count 17
+set scan_reg_clk_chain 16
+set scan_no_tail_patterns {*_sync.stage*}
+
+# clock tree
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set cts_wire_layer M5
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+
+# timing repair
+set setup_margin_ps 20
+set hold_margin_ps 15

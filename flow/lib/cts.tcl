@@ -1,0 +1,31 @@
+# Clock tree, built on the placed block
+
+source $::env(FLOW_LIB)/common.tcl
+
+open_stage 3_3_place
+read_constraints {func shift}
+set_wire_parasitics
+set_dont_use $kit_dont_use
+
+# Clock pins of the flops and latches on a net
+proc clock_net_flops {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+repair_clock_inverters
+source $::env(BLOCK_DIR)/clock.tcl
+
+detailed_placement
+check_placement -verbose
+global_connect
+save_stage 4_1_cts

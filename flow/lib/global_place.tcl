@@ -1,0 +1,17 @@
+# Global placement, timing and routability driven
+
+source $::env(FLOW_LIB)/common.tcl
+
+open_stage 2_2_pdn
+read_constraints func
+set_wire_parasitics
+set_dont_use $kit_dont_use
+
+# Port buffers. Inputs under case analysis, clocks and unread scan inputs are left out here.
+buffer_ports -inputs -outputs -buffer_cell [lindex $kit_buffer 0]
+
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+estimate_parasitics -placement
+report_stage 3_1_global_place
+save_stage 3_1_global_place

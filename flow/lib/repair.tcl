@@ -1,0 +1,13 @@
+# Timing repair in both modes at the slow and fast corners
+
+proc repair_block {stage} {
+    estimate_parasitics $::parasitics_source
+    repair_design
+    repair_timing -setup -setup_margin $::setup_margin_ps -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $::hold_margin_ps -max_buffer_percent 10 -verbose
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    estimate_parasitics $::parasitics_source
+    report_stage $stage
+}

@@ -1,0 +1,228 @@
+# Scan: swap flops for scan flops, wire the test enables, stitch the chains by placement.
+# OpenROAD's scan_replace fails on ASAP7, so the database is edited directly.
+
+source $::env(FLOW_LIB)/common.tcl
+
+open_stage 3_1_global_place
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Remove cells left without loads by the rewiring (synthesis ties and pass buffers)
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    set driver [driver_of $net]
+    odb::dbNet_destroy $net
+    if {$driver eq "NULL"} {
+        return
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+        remove_unloaded $input
+    }
+}
+
+# Port that clocks a pin, traced back through clock gates and buffers
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} {
+            set next [$inst findITerm A]
+        }
+        if {$next eq "NULL"} {
+            break
+        }
+        set net [$next getNet]
+    }
+    return ""
+}
+
+# flop swap
+set scan_enable [port_net scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> edge size vt]} {
+        continue
+    }
+    set scan_master [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set pins {}
+    foreach pin {CLK D QN} {
+        dict set pins $pin [[$inst findITerm $pin] getNet]
+    }
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $pins {
+        if {$net ne "NULL"} {
+            [$scan_inst findITerm $pin] connect $net
+        }
+    }
+    [$scan_inst findITerm SE] connect $scan_enable
+    $scan_inst setOrient $orient
+    $scan_inst setLocation $x $y
+    $scan_inst setPlacementStatus PLACED
+    incr swapped
+}
+puts "scan: $swapped flops swapped"
+
+# Every clock gate takes scan_en on its test enable
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set old [$test_enable getNet]
+    if {$old eq $scan_enable} {
+        continue
+    }
+    if {$old ne "NULL"} {
+        $test_enable disconnect
+        remove_unloaded $old
+    }
+    $test_enable connect $scan_enable
+}
+
+# scan flops by the port that clocks them
+set domains {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set source [clock_source [$inst findITerm CLK]]
+    if {$source ni {clk reg_clk}} {
+        error "scan flop [$inst getName] is clocked from '$source'"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend domains $source [list $inst $x $y]
+}
+
+# Order for one chain: along the upper half of its band eastward, then back westward
+# along the lower half, so that both ends are near the scan ports on the west edge.
+proc serpentine {flops} {
+    set by_y [lsort -integer -index 2 $flops]
+    set half [expr {[llength $by_y] / 2}]
+    set lower [lsort -integer -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
+    set upper [lsort -integer -index 1 [lrange $by_y $half end]]
+    return [concat $upper $lower]
+}
+
+# No chain may end on a synchronizer's first stage: move the last other flop to the end.
+proc settle_tail {chain} {
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        set name [[lindex $chain $index 0] getName]
+        set excluded 0
+        foreach pattern $::scan_no_tail_patterns {
+            if {[string match $pattern $name]} {
+                set excluded 1
+            }
+        }
+        if {!$excluded} {
+            set flop [lindex $chain $index]
+            return [concat [lreplace $chain $index $index] [list $flop]]
+        }
+    }
+    error "every flop of a chain is a synchronizer's first stage"
+}
+
+set core_flops [lsort -integer -index 2 [dict get $domains clk]]
+set core_chains [expr {$scan_chain_count - 1}]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * [llength $core_flops] / $core_chains}]
+    set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
+    lappend chains [settle_tail [serpentine [lrange $core_flops $first $last]]]
+}
+set chains [linsert $chains $scan_reg_clk_chain [settle_tail [serpentine [dict get $domains reg_clk]]]]
+
+# A buffer at a port, placed beside its pin
+set buffer_master [$db findMaster [lindex $kit_buffer 0]]
+proc port_buffer {name port input output} {
+    set buffer [odb::dbInst_create $::block $::buffer_master $name]
+    [$buffer findITerm [lindex $::kit_buffer 1]] connect $input
+    [$buffer findITerm [lindex $::kit_buffer 2]] connect $output
+    set box [[$::block findBTerm $port] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+
+set record [open $out/scan_chains.rpt w]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    port_buffer "scan_in_buffer_$chain" "scan_in\[$chain\]" [port_net "scan_in\[$chain\]"] $previous
+    foreach flop [lindex $chains $chain] {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        puts $record "$chain [$inst getName]"
+    }
+
+    # Feed scan_out from the last flop through the port's own buffer, or a new one
+    set out_net [port_net "scan_out\[$chain\]"]
+    set driver [driver_of $out_net]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set input [[$driver getInst] findITerm A]
+        set old [$input getNet]
+        $input disconnect
+        $input connect $previous
+        remove_unloaded $old
+    } else {
+        if {$driver ne "NULL"} {
+            set tie [$driver getInst]
+            $driver disconnect
+            odb::dbInst_destroy $tie
+        }
+        port_buffer "scan_out_buffer_$chain" "scan_out\[$chain\]" $previous $out_net
+    }
+    puts "scan: chain $chain has [llength [lindex $chains $chain]] flops"
+}
+close $record
+
+global_connect
+save_stage 3_2_scan
