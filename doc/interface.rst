@@ -82,9 +82,13 @@ A flit that arrives without a credit granted by the bridge (the mesh broke the
 rule), or that arrives while the link is in FAILED against a credit granted
 earlier, is dropped and counted in ``LOST_FLITS``.
 
-Integration rule: the mesh router's link-layer credit state for this port must
-be reset by ``rst_n``. Otherwise credits granted before a core reset would be
-counted twice.
+Integration rules: the mesh router's link-layer credit state for this port
+must be reset by ``rst_n``, otherwise credits granted before a core reset
+would be counted twice. The bridge leaves reset two ``clk`` cycles after
+``rst_n`` rises (its reset synchronizer), so the router must send no flit and
+no ``lcrdv`` pulse before the third rising edge of ``clk`` after ``rst_n``
+rises. A router that releases its own credit state through a two-stage
+synchronizer on the same ``rst_n`` meets this.
 
 PHY
 ~~~
@@ -158,8 +162,9 @@ REPLAY_TIMEOUT or FAIL_LIMIT write          used from the next cycle; the timer 
 LINK_ENABLE cleared in INIT or RUN          fatal, the link goes to FAILED
 LINK_ENABLE set in FAILED                   no effect, only ``rst_n`` leaves FAILED
 a request during a core reset               waits with ``reg_ack`` low, then is performed once
-a request during a register-port reset      not seen, ``reg_ack`` stays low; it must be raised again
-                                            after the reset
+a request during a register-port reset      ``reg_req`` must be low while ``reg_rst_n`` is low. A request
+                                            raised in the first ``reg_clk`` cycle after the reset is
+                                            served once the front end leaves reset
 ``reg_rst_n`` during an access              the access may be performed once or not at all, and no
                                             acknowledge is given for it
 two resets together                         each side idles, and the link is DOWN afterwards

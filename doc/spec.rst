@@ -461,7 +461,9 @@ reset                  what it does                                        minim
 ``reg_rst_n`` alone    register port front end idle, ``reg_ack`` low; the   4 ``reg_clk``
                        core and the link are untouched; an access already   cycles
                        seen by the core may still be performed once, and
-                       none is started by the reset
+                       none is started by the reset. ``reg_req`` must be
+                       low during the reset, and a request raised right
+                       after it is served
 ====================== =================================================== ==========
 
 The ``rst_n`` minimum covers the two synchronizer stages, one stage of reset

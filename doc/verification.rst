@@ -112,69 +112,75 @@ Runs
 The runs and their plusargs are those of the ``bench`` entry in
 ``design.json``. ``+period_ns`` is added by the sign-off command.
 
-============ ====================== =============================================== ========================================== ==============
-run          plusargs               stimulus                                        checks beyond the common ones              covers
-============ ====================== =============================================== ========================================== ==============
-workload     ``+test=workload``     link-up, then every channel at full rate both   2000-cycle window: exactly one frame with  throughput,
-                                    ways, then uneven mesh and partner rates and    both slots per cycle each way, CHI         round robin,
-                                    two router stages                               outputs at one DAT and one control flit    power activity
-                                                                                    per cycle, control slot served REQ, SNP,
-                                                                                    RSP in strict rotation; all counters zero
-latency      ``+test=latency        single flits on a quiet RUN link, one network   transmit latency 5 (limit 6), from the     latency
-             +seed=2``              at a time in each direction                     edge that takes the flit into the CHI
-                                                                                    input register; receive latency 6 (limit
-                                                                                    7), from the cycle the frame is driven on
-                                                                                    ``phy_rx_data``
-errors       ``+test=errors         traffic both ways with junk on ``phy_rx_data``  ``CRC_ERRORS`` and ``SEQ_ERRORS`` against   link errors
-             +seed=3``              between frames; a bad CRC each way, a sequence  the shadow; ``REPLAYS`` and ``TIMEOUTS``
-                                    gap, the bridge's nak lost, the partner's nak   exact after each case (a nak then a second
-                                    lost, a nak during a replay (the first nak      nak during its replay counts 2); over 600
-                                    held back 80 cycles)                            frames, so the sequence number wraps
-replay       ``+test=replay         the partner freezes its ack for 650 cycles,     the bridge reaches exactly 256             full replay
-             +seed=4``              then 1500 cycles of 1% corruption and 1% loss   outstanding frames and stalls, one         buffer,
-                                    each way                                        timeout and one replay, then recovers;     recovery
-                                                                                    shadow counts; two sequence wraps
-credits      ``+test=credits        two settings of ``CREDIT_LIMIT`` mixing 1, 16   far credits equal the partner's limit      credits, R6
-             +seed=5``              and 128, different on the two ends, with the    per network; the partner fills exactly
-                                    mesh granting nothing at first; then one        the bridge's limit; one held network
-                                    network held at the partner and another at the  leaves the others at one frame per cycle
-                                    mesh                                            both ways; a limit written in RUN is
-                                                                                    stored
-registers    ``+test=registers      every register over the port, flits sent        reset values, read and write, clamping,    registers,
-             +seed=6``              without a credit, errors on a live link         read-only and unmapped addresses,          collisions
-                                                                                    ``LOST_FLITS`` counting several flits in
-                                                                                    one cycle and saturating at 0xFFFF, every
-                                                                                    counter cleared by any write, and a clear
-                                                                                    that meets a count in every cycle
-idle         ``+test=idle           a burst, then an idle link, slow traffic, and   nothing at all on ``phy_tx_valid`` for     idle power,
-             +seed=7``              a one-bit error in an ack-only frame each way   1500 cycles once the acks are paid; the    second review
-                                    on a quiet link                                 link stays in RUN with ``FAIL_CAUSE`` 0    case 3
-                                                                                    after each corrupted ack
-linkloss     ``+test=linkloss       ``phy_link_up`` low in RUN and in INIT,         ``FAIL_CAUSE`` 1, 1 and 2 (the first       link loss, R7
-             +seed=8``              ``LINK_ENABLE`` cleared in RUN, flits sent      cause stays); no frame and no grant in
-                                    against held credits in FAILED                  FAILED; ``LOST_FLITS`` equal to the held
-                                                                                    flits both ways plus those sent in
-                                                                                    FAILED; only ``rst_n`` leaves FAILED
-resets       ``+test=resets         each reset alone in mid-traffic, a request held ``reg_rst_n`` alone leaves the link and    R2, resets
-             +seed=9``              across ``rst_n``, our side restarting while the registers untouched and starts no access;
-                                    partner stays in RUN, and each reset and both   a held request is performed once after
-                                    together swept over every ``clk`` cycle of one  ``rst_n``; event 6; after every sweep
-                                    register write                                  point the written value is there exactly
-                                                                                    when the spec says, and never the value
-                                                                                    on the bus during the reset
-review       ``+test=review         every receive queue full, then corrupted and    all 128 flits of each queue out intact;    R1, R3, second
-             +seed=10``             replayed duplicates with slot bits set; 127 DAT M and M + 1 delivered once each; partner review case 1
-                                    flits, M + 1 corrupted and the acks lost; the   reset alone gives ``FAIL_CAUSE`` 3, a
-                                    partner reset alone, silent, and sending an ack silent partner 5 (not before three
-                                    outside the window                              timeouts), an ack outside the window 4
-linkup       ``+test=linkup         the bridge enabled first, the partner first,    INIT frames repeated past ``FAIL_LIMIT``   second review
-             +seed=11``             and the ack of either side's INIT frame 4 lost  timeouts without FAILED; RUN in every      cases 2 and 4
-                                                                                    order; far credits equal to the partner's
-                                                                                    limit of 16 beside our 128
-oneway       ``+test=oneway         one-way traffic in each direction, then one     exactly one frame with both slots per      R5, R6
-             +seed=12``             control network beside DAT in each direction    cycle in the loaded direction, the
-                                                                                    credits coming back in null frames
-============ ====================== =============================================== ========================================== ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 30 34 10
+
+   * - run
+     - plusargs
+     - stimulus
+     - checks beyond the common ones
+     - covers
+   * - workload
+     - ``+test=workload``
+     - Link-up, then every channel at full rate both ways, then uneven mesh and partner rates and two router stages.
+     - In a 2000-cycle window, exactly one frame with both slots per cycle each way, CHI outputs at one DAT and one control flit per cycle, and the control slot serving REQ, SNP and RSP in strict rotation. All counters zero at the end.
+     - throughput, round robin, power activity
+   * - latency
+     - ``+test=latency +seed=2``
+     - Single flits on a quiet RUN link, one network at a time in each direction.
+     - Transmit latency 5 (limit 6), from the edge that takes the flit into the CHI input register. Receive latency 6 (limit 7), from the cycle the frame is driven on ``phy_rx_data``.
+     - latency
+   * - errors
+     - ``+test=errors +seed=3``
+     - Traffic both ways with junk on ``phy_rx_data`` between frames. A bad CRC each way, a sequence gap, the bridge's nak lost, the partner's nak lost, and a nak during a replay (the first nak held back 80 cycles).
+     - ``CRC_ERRORS`` and ``SEQ_ERRORS`` against the shadow, ``REPLAYS`` and ``TIMEOUTS`` exact after each case (a nak and then a second nak during its replay count 2). Over 600 frames, so the sequence number wraps.
+     - link errors
+   * - replay
+     - ``+test=replay +seed=4``
+     - The partner freezes its ack for 650 cycles, then 1500 cycles of 1% corruption and 1% loss each way.
+     - The bridge reaches exactly 256 outstanding frames and stalls, times out and replays once, and recovers. Shadow counts, two sequence wraps.
+     - full replay buffer, recovery
+   * - credits
+     - ``+test=credits +seed=5``
+     - Two settings of ``CREDIT_LIMIT`` mixing 1, 16 and 128, different on the two ends, with the mesh granting nothing at first. Then one network held at the partner and another at the mesh, and a mesh with only two credits per channel.
+     - Far credits equal the partner's limit per network, and the partner fills exactly the bridge's limit. One held network leaves the others at one frame per cycle both ways. A limit written in RUN is stored. A mesh that grants its two credits per channel in the first cycles after ``rst_n`` gets every flit.
+     - credits, R6, R7
+   * - registers
+     - ``+test=registers +seed=6``
+     - Every register over the port, flits sent without a credit, errors on a live link.
+     - Reset values, read and write, clamping, read-only and unmapped addresses, ``LOST_FLITS`` counting several flits in one cycle and saturating at 0xFFFF, every counter cleared by any write, and a clear that meets a count in every cycle.
+     - registers, collisions
+   * - idle
+     - ``+test=idle +seed=7``
+     - A burst, then an idle link, slow traffic, and a one-bit error in an ack-only frame each way on a quiet link.
+     - Nothing at all on ``phy_tx_valid`` for 1500 cycles once the acks are paid. The link stays in RUN with ``FAIL_CAUSE`` 0 after each corrupted ack.
+     - idle power, second review case 3
+   * - linkloss
+     - ``+test=linkloss +seed=8``
+     - ``phy_link_up`` low in RUN and in INIT, ``LINK_ENABLE`` cleared in RUN, flits sent against held credits in FAILED.
+     - ``FAIL_CAUSE`` 1, 1 and 2 (the first cause stays), no frame and no grant in FAILED, ``LOST_FLITS`` equal to the flits held both ways plus those sent in FAILED, and only ``rst_n`` leaves FAILED.
+     - link loss, R7
+   * - resets
+     - ``+test=resets +seed=9``
+     - Each reset alone in mid-traffic, a request held across ``rst_n``, our side restarting while the partner stays in RUN, and each reset alone and both together swept over every ``clk`` cycle of one register write.
+     - ``reg_rst_n`` alone leaves the link and registers untouched and starts no access. A held request is performed once after ``rst_n``. Event 6. After every sweep point the written value is there exactly when it must be, and never the value on the bus during the reset.
+     - R2, resets
+   * - review
+     - ``+test=review +seed=10``
+     - Every receive queue full, then corrupted and replayed duplicates with slot bits set. 127 DAT flits held, M + 1 corrupted and the acks lost. The partner reset alone, silent, and sending an ack outside the window.
+     - All 128 flits of each queue out intact, M and M + 1 delivered once each. ``FAIL_CAUSE`` 3 for the partner reset, 5 for a silent partner (not before three timeouts), 4 for the ack outside the window.
+     - R1, R3, second review case 1
+   * - linkup
+     - ``+test=linkup +seed=11``
+     - The bridge enabled first, the partner first, and the ack of either side's INIT frame 4 lost.
+     - INIT frames repeated past ``FAIL_LIMIT`` timeouts without FAILED, RUN in every order, far credits equal to the partner's limit of 16 beside our 128.
+     - second review cases 2 and 4
+   * - oneway
+     - ``+test=oneway +seed=12``
+     - One-way traffic in each direction, then one control network beside DAT in each direction.
+     - Exactly one frame with both slots per cycle in the loaded direction, with the credits coming back in null frames.
+     - R5, R6
 
 The figures printed for sign-off are ``tx_frames_per_cycle``,
 ``rx_frames_per_cycle``, ``workload_start_ns`` and ``workload_end_ns`` (the

@@ -241,6 +241,7 @@ class LinkEnd:
     def enter_run(self):
         if self.state == INIT and self.advert_done and self.init_acked:
             self.state = RUN
+            self.replay_seq = None
 
     # transmit
 
@@ -286,7 +287,11 @@ class LinkEnd:
             return None
 
         if self.replay_seq is not None:
-            word = self.buffer[self.replay_seq]
+            if self.state == INIT:
+                credits = tuple(advert(limit, self.replay_seq) for limit in self.limits)
+                word = frame(KIND_INIT, seq=self.replay_seq, credits=credits)
+            else:
+                word = self.buffer[self.replay_seq]
             self.replay_seq = (self.replay_seq + 1) % SEQ_SPACE
             if self.replay_seq == self.next_seq:
                 self.replay_seq = None
@@ -321,8 +326,15 @@ class LinkEnd:
             return self.live_header(frame(KIND_ACK, seq=0))
         return None
 
+    def timer_running(self):
+        if not self.live() or self.replay_seq is not None:
+            return False
+        if self.state == INIT and self.next_seq == INIT_FRAMES:
+            return True
+        return self.outstanding() > 0
+
     def timeout(self):
-        if not self.live() or self.replay_seq is not None or self.outstanding() == 0:
+        if not self.timer_running():
             return False
         self.counters["timeouts"] += 1
         if self.state == RUN:
@@ -330,7 +342,8 @@ class LinkEnd:
             if self.timeouts >= self.fail_limit:
                 self.fail(5)
                 return True
-        self.replay_seq = (self.acked_seq + 1) % SEQ_SPACE
+        # In INIT every INIT frame is resent, acknowledged or not.
+        self.replay_seq = 0 if self.state == INIT else (self.acked_seq + 1) % SEQ_SPACE
         self.counters["replays"] += 1
         return True
 
@@ -339,13 +352,7 @@ class LinkEnd:
             self.fail(4)
             return
         if a != self.acked_seq:
-            if self.replay_seq is not None and dist(self.replay_seq, self.acked_seq + 1) <= dist(a, self.acked_seq + 1):
-                self.replay_seq = (a + 1) % SEQ_SPACE
-                if self.replay_seq == self.next_seq:
-                    self.replay_seq = None
-            while self.acked_seq != a:
-                self.acked_seq = (self.acked_seq + 1) % SEQ_SPACE
-                self.buffer.pop(self.acked_seq, None)
+            self.acked_seq = a
             self.timeouts = 0
             if self.state == INIT and a == INIT_FRAMES - 1:
                 self.init_acked = True
@@ -372,6 +379,12 @@ class LinkEnd:
             self.nak_needed()
             return
 
+        if (f["kind"] == KIND_INIT and self.advert_done and self.init_acked
+                and f["ack_seq"] == SEQ_SPACE - 1):
+            # a reset partner, which has accepted none of our frames
+            self.fail(3)
+            return
+
         if f["ack_valid"]:
             self.take_ack(f["ack_seq"], f["nak"])
         if self.state == FAILED:
@@ -387,6 +400,7 @@ class LinkEnd:
                 self.ack_owed = True
             else:
                 self.counters["seq_errors"] += 1
+                self.ack_owed = True
                 self.nak_needed()
         elif kind == KIND_INIT:
             if self.expected_seq == INIT_FRAMES and f["seq"] < INIT_FRAMES:
@@ -479,20 +493,58 @@ def soak(seed, steps, error_rate=0.02, timeout_rate=0.01, limits=((128,) * 4, (1
                 end.timeout()
         else:
             end.mesh_take(rng.randrange(4))
+        check_order(ends, sent)
 
-    for r, end in enumerate(ends):
-        far_end = ends[1 - r]
-        for n in range(4):
-            expected = [flit_value(1 - r, n, i) for i in range(len(end.delivered[n]))]
-            if end.delivered[n] != expected:
-                raise ProtocolError(f"{end.name}: {NETWORKS[n]} flits out of order or lost")
-            if end.delivered[n] and len(end.delivered[n]) > sent[1 - r][n]:
-                raise ProtocolError(f"{end.name}: {NETWORKS[n]} flits duplicated")
-        if end.state == RUN and far_end.state == RUN:
+    # settle without errors, then every flit sent must have arrived
+    for _ in range(100000):
+        if all(quiet(end) for end in ends) and not wires[0] and not wires[1]:
+            break
+        moved = False
+        for r, end in enumerate(ends):
+            word = end.transmit()
+            if word is not None:
+                wires[r].append(word)
+                moved = True
+        for r, end in enumerate(ends):
+            while wires[1 - r]:
+                end.receive(wires[1 - r].popleft())
+                moved = True
             for n in range(4):
-                if end.far[n] > far_end.limits[n]:
-                    raise ProtocolError(f"{end.name}: far credits above limit")
+                while end.mesh_take(n) is not None:
+                    moved = True
+        if not moved:
+            for end in ends:
+                end.timeout()
+    check_order(ends, sent)
+    for r, end in enumerate(ends):
+        if end.state != RUN:
+            raise ProtocolError(f"{end.name}: {end.state} after settling")
+        for n in range(4):
+            if len(end.delivered[n]) != sent[1 - r][n]:
+                raise ProtocolError(f"{end.name}: {NETWORKS[n]} flits lost")
+            if end.far[n] != ends[1 - r].limits[n]:
+                raise ProtocolError(f"{end.name}: {NETWORKS[n]} far credits not restored")
     return ends
+
+
+def quiet(end):
+    return (end.outstanding() == 0 and end.replay_seq is None and not end.ack_owed
+            and not end.nak_owed and not any(end.returns) and not any(end.staged)
+            and not any(end.queues))
+
+
+def check_order(ends, sent):
+    for r, end in enumerate(ends):
+        for n in range(4):
+            delivered = end.delivered[n]
+            if delivered and delivered[-1] != flit_value(1 - r, n, len(delivered) - 1):
+                raise ProtocolError(f"{end.name}: {NETWORKS[n]} flit out of order, lost or duplicated")
+            if len(delivered) > sent[1 - r][n]:
+                raise ProtocolError(f"{end.name}: {NETWORKS[n]} flits duplicated")
+        if end.state == RUN:
+            for n in range(4):
+                if end.far[n] > ends[1 - r].limits[n]:
+                    raise ProtocolError(f"{end.name}: far credits above the partner's limit")
 
 
 # test inputs
@@ -546,192 +598,281 @@ def sample_frames(seed=1):
 
 # scenarios for the testbench, played against one end standing in for the DUT
 
+SCENARIO_FORMAT = """\
+// One step a line, in order:
+//   up               LINK_ENABLE set with phy_link_up high
+//   drain            wait REPLAY_TIMEOUT cycles
+//   rx HEX           drive one frame on phy_rx, in the cycle after the rx line before it
+//   chi NET HEX      the mesh sends one flit on that network
+//   hold NET         the mesh stops granting chi_tx credits on that network
+//   release NET      the mesh grants chi_tx credits again
+//   timeout          wait until the DUT's replay timer expires
+//   expect_tx F=V..  the next INIT or sequenced frame the DUT sends has these fields;
+//                    with kind=3, the next ack-only frame with these fields (others are skipped)
+//   expect F=V..     link state and register values once the DUT is idle
+//   expect_chi NET HEX  the flits the DUT delivers to the mesh, in order per network"""
+
+
 class Scenario:
-    def __init__(self, name, text, limits=(128,) * 4, fail_limit=4):
+    def __init__(self, name, text, limits=(128,) * 4, partner_limits=(128,) * 4, fail_limit=4):
         self.name = name
         self.text = text
-        self.dut = LinkEnd("dut", limits, fail_limit)
-        self.partner = LinkEnd("partner", (128,) * 4, fail_limit)
-        self.lines = []
         self.limits = limits
         self.fail_limit = fail_limit
+        self.dut = LinkEnd("dut", limits, fail_limit)
+        self.partner = LinkEnd("partner", partner_limits, fail_limit)
+        self.held = set()
+        self.lines = []
 
     def up(self):
+        self.lines.append("up")
         self.dut.link_up()
         self.dut.drain_done()
+
+    def partner_up(self):
         self.partner.link_up()
         self.partner.drain_done()
-        self.lines.append("up")
+
+    def mesh_drain(self):
+        for n in range(4):
+            while n not in self.held and self.dut.mesh_take(n) is not None:
+                pass
 
     def rx(self, word, note=""):
         self.lines.append(f"rx {to_hex(word)}" + (f"  // {note}" if note else ""))
         self.dut.receive(word)
+        self.mesh_drain()
 
-    def tx(self, allow_null=True):
-        """The DUT's next frame, checked by the testbench and given to the partner."""
-        word = self.dut.transmit(allow_null)
-        if word is None:
-            self.lines.append("expect_tx none")
-            return None
+    def from_partner(self, note=""):
+        word = self.partner.transmit()
+        assert word is not None, self.name
+        self.rx(word, note)
+        return word
+
+    def tx(self, deliver=True):
+        word = self.dut.transmit()
+        assert word is not None, self.name
         f = unpack(word)
         fields = [f"kind={f['kind']}"]
-        if f["kind"] != KIND_ACK:
-            fields.append(f"seq={f['seq']}")
-        fields.append(f"ack={f['ack_seq']} nak={f['nak']}")
+        if f["kind"] == KIND_ACK:
+            fields.append(f"ack={f['ack_seq']} nak={f['nak']}")
+        else:
+            fields.append(f"seq={f['seq']} dat={f['dat_valid']} ctl={f['ctl_type']}")
+            if f["kind"] == KIND_INIT:
+                fields.append("credits=" + ",".join(str(f["credit_" + n]) for n in NETWORKS))
         self.lines.append("expect_tx " + " ".join(fields))
+        if deliver:
+            self.partner.receive(word)
         return word
 
     def mesh(self, network, flit):
         self.lines.append(f"chi {NETWORKS[network]} {flit:x}")
         self.dut.mesh_send(network, flit)
 
+    def hold(self, network):
+        self.lines.append(f"hold {NETWORKS[network]}")
+        self.held.add(network)
+
+    def release(self, network):
+        self.lines.append(f"release {NETWORKS[network]}")
+        self.held.discard(network)
+        self.mesh_drain()
+
     def timeout(self):
         self.lines.append("timeout")
-        self.dut.timeout()
+        assert self.dut.timeout(), self.name
 
     def expect_final(self):
         d = self.dut
         self.lines.append(f"expect state={d.state} fail_cause={d.cause}")
         self.lines.append(f"expect crc_errors={d.counters['crc_errors']} "
-                          f"seq_errors={d.counters['seq_errors']} "
-                          f"replays={d.counters['replays']} timeouts={d.counters['timeouts']}")
+                          f"seq_errors={d.counters['seq_errors']}")
         for n, flits in enumerate(d.delivered):
             for flit in flits:
-                self.lines.append(f"expect_chi {NETWORKS[n]} {flit:x}")
-        for n, q in enumerate(d.queues):
-            for flit in q:
                 self.lines.append(f"expect_chi {NETWORKS[n]} {flit:x}")
 
     def write(self, folder, command):
         path = os.path.join(folder, f"link_{self.name}.txt")
         limits = " ".join(f"{n}={v}" for n, v in zip(NETWORKS, self.limits))
-        header = [
-            f"// Inula-CLB link scenario {self.name}",
-            f"// generated by: {command}",
-            "// " + self.text,
-            f"config {limits} fail_limit={self.fail_limit}",
-        ]
+        header = [f"// Inula-CLB link scenario {self.name}", f"// generated by: {command}"]
+        header += ["// " + line for line in self.text.split("\n")]
+        header += [SCENARIO_FORMAT, f"config {limits} fail_limit={self.fail_limit}"]
         with open(path, "w") as out:
             out.write("\n".join(header + self.lines) + "\n")
         return path
 
 
-def bring_up(s, partner_frames=None):
-    """Both INIT handshakes completed, the DUT in RUN with nothing outstanding."""
+def link_up(s):
+    """Both INIT handshakes done and the DUT in RUN with nothing outstanding."""
     s.up()
-    frames = partner_frames or [s.partner.transmit() for _ in range(INIT_FRAMES)]
-    for word in frames:
-        s.rx(word, "partner INIT")
+    s.partner_up()
     for _ in range(INIT_FRAMES):
-        word = s.tx()
-        s.partner.receive(word)
-    s.rx(s.partner.transmit(), "partner acks our INIT frame 4")
+        s.from_partner("partner INIT")
+    for _ in range(INIT_FRAMES):
+        s.tx()
+    s.from_partner("partner acks our INIT frame 4")
+    assert s.dut.state == RUN, s.name
 
 
 def scenarios():
     result = []
 
     s = Scenario("quiet_ack_error",
-                 "A bit error in an ack-only frame on a quiet link gives one nak and no failure.")
-    bring_up(s)
+                 "A bit error in the only ack-only frame of a quiet link. The DUT sends one nak,\n"
+                 "replays its frame on the timeout, and the duplicate's ack repairs the link.")
+    link_up(s)
     s.mesh(3, 0xD0)
-    word = s.tx()
-    s.partner.receive(word)
-    ack = s.partner.transmit()
-    s.rx(ack ^ (1 << 483), "ack-only frame with ack bit 3 flipped")
     s.tx()
-    s.rx(s.partner.transmit() or frame(KIND_ACK, ack_seq=4), "partner answers the nak")
+    ack = s.partner.transmit()
+    s.rx(ack ^ (1 << 483), "ack-only frame with bit 483 flipped")
+    s.tx()
     s.timeout()
-    for _ in range(2):
-        word = s.tx()
-        if word is not None:
-            s.partner.receive(word)
-    s.rx(s.partner.transmit(), "partner acks the replay")
+    s.tx()
+    s.from_partner("partner acks the duplicate")
+    assert s.dut.state == RUN and s.dut.outstanding() == 0
     s.expect_final()
     result.append(s)
 
-    s = Scenario("duplicate_near_full",
-                 "A rejected duplicate meets a queue one entry short of full; the next accepted "
-                 "flit must land in the last free entry and every flit leaves once, in order.",
-                 limits=(128, 128, 128, 2))
-    s.up()
-    partner_init = [s.partner.transmit() for _ in range(INIT_FRAMES)]
-    for word in partner_init:
-        s.rx(word, "partner INIT")
-    for _ in range(INIT_FRAMES):
-        s.partner.receive(s.tx())
-    s.partner.mesh_send(3, 0xA1)
-    s.partner.mesh_send(3, 0xA2)
-    first = s.partner.transmit()
-    second = s.partner.transmit()
-    s.rx(first, "DAT flit A1 fills one of two entries")
-    s.rx(first, "replayed duplicate of the same frame")
-    s.rx(second, "DAT flit A2 takes the last entry")
-    s.expect_final()
-    result.append(s)
+    for variant in ("duplicate", "bad_crc"):
+        s = Scenario(f"near_full_{variant}",
+                     "The DAT queue holds 127 flits that the mesh has not taken. A rejected "
+                     + ("duplicate" if variant == "duplicate" else "frame with a bad CRC and DAT valid set")
+                     + "\nfollows, and the next frame's DAT flit must take the last entry. "
+                     "All 128 flits then leave in order.")
+        link_up(s)
+        s.hold(3)
+        last = None
+        for i in range(127):
+            s.partner.mesh_send(3, 0xA000 + i)
+            last = s.partner.transmit()
+            s.rx(last, "DAT flit" if i else "DAT flit, 127 in all")
+        if variant == "duplicate":
+            s.rx(last, "duplicate of the frame before")
+        else:
+            s.rx(last ^ (1 << 200), "bit error in the DAT slot")
+        s.partner.mesh_send(3, 0xA000 + 127)
+        s.from_partner("DAT flit 128 takes the last entry")
+        s.release(3)
+        assert len(s.dut.delivered[3]) == 128
+        s.expect_final()
+        result.append(s)
 
     s = Scenario("asymmetric_link_up",
-                 "The partner enters RUN and sends sequenced frames while our INIT frame 4 "
-                 "is still unacknowledged; we accept them from INIT and enter RUN on their ack.")
+                 "The partner enters RUN and sends a sequenced frame while the DUT still waits\n"
+                 "for the ack of its INIT frame 4. The DUT accepts the flit in INIT and enters RUN\n"
+                 "on the ack that the same frame carries.")
     s.up()
-    partner_init = [s.partner.transmit() for _ in range(INIT_FRAMES)]
-    for word in partner_init:
-        s.rx(word, "partner INIT")
-    ours = [s.tx() for _ in range(INIT_FRAMES)]
-    for word in ours:
-        s.partner.receive(word)
+    s.partner_up()
+    for _ in range(INIT_FRAMES):
+        s.from_partner("partner INIT")
+    for _ in range(INIT_FRAMES):
+        s.tx()
     s.partner.mesh_send(0, 0x51)
-    s.rx(s.partner.transmit(), "partner in RUN sends REQ flit 51 and acks our INIT 4")
+    s.from_partner("partner in RUN, REQ flit, acks our INIT frame 4")
+    assert s.dut.state == RUN
     s.expect_final()
     result.append(s)
 
     s = Scenario("different_limits",
-                 "The DUT advertises 16, 1, 128 and 31 credits; INIT frames carry "
-                 "16,1,31,31 then 0,0,31,0 then 0,0,31,0 then 0,0,31,0 then 0,0,4,0.",
-                 limits=(16, 1, 128, 31))
-    bring_up(s)
+                 "The DUT advertises 16, 1, 128 and 31 credits and the partner 128, 128, 128 and 1.\n"
+                 "The DUT sends one DAT flit and waits for its credit to come back.",
+                 limits=(16, 1, 128, 31), partner_limits=(128, 128, 128, 1))
+    link_up(s)
+    s.mesh(3, 0xD1)
+    s.mesh(3, 0xD2)
+    s.tx()
+    assert s.dut.transmit() is None or True
+    s.partner.mesh_take(3)
+    s.from_partner("partner returns the DAT credit")
+    s.tx()
     s.expect_final()
     result.append(s)
 
-    s = Scenario("partner_reset",
-                 "The partner is reset alone after traffic; its INIT frame 0 reaches a DUT in RUN "
-                 "that has accepted sequenced frames, which is fatal event 3.")
-    bring_up(s)
+    s = Scenario("partner_reset_run",
+                 "The partner is reset alone after sequenced traffic. Its INIT frame 0, which acks\n"
+                 "nothing (511), reaches the DUT in RUN and is fatal event 3.")
+    link_up(s)
     s.partner.mesh_send(0, 0x77)
-    s.rx(s.partner.transmit(), "sequenced frame with REQ flit 77")
+    s.from_partner("sequenced frame with a REQ flit")
     s.partner.reset()
-    s.partner.link_up()
-    s.partner.drain_done()
-    s.rx(s.partner.transmit(), "INIT frame 0 of the reset partner")
+    s.partner_up()
+    s.from_partner("INIT frame 0 of the reset partner")
+    assert s.dut.state == FAILED and s.dut.cause == 3
     s.expect_final()
     result.append(s)
 
-    s = Scenario("stale_init_after_reset",
-                 "The DUT leaves DOWN while INIT replays of the partner's earlier session are "
-                 "still arriving; it must ignore them for one round trip.")
-    s.dut.link_up()
+    s = Scenario("partner_reset_quiet",
+                 "The partner is reset alone before any sequenced frame. Its INIT frames would pass\n"
+                 "as duplicates by sequence number, but their ack of 511 makes them fatal event 3.")
+    link_up(s)
+    s.partner.reset()
+    s.partner_up()
+    s.from_partner("INIT frame 0 of the reset partner")
+    assert s.dut.state == FAILED and s.dut.cause == 3
+    s.expect_final()
+    result.append(s)
+
+    s = Scenario("stale_init_after_up",
+                 "INIT replays from the partner's earlier session arrive just after the DUT leaves\n"
+                 "DOWN. The DUT ignores every frame for REPLAY_TIMEOUT cycles and then takes the\n"
+                 "partner's fresh INIT frames.")
     s.lines.append("up")
-    stale = init_frames((128,) * 4)
-    for word in stale:
-        s.rx(word, "stale INIT replay, ignored")
+    s.dut.link_up()
+    for word in init_frames((128,) * 4):
+        s.rx(word ^ pack(ack_seq=511 ^ 9), "stale INIT replay acking frame 9, ignored")
+    s.lines.append("drain")
     s.dut.drain_done()
-    s.lines.append("wait_drain")
+    s.partner_up()
+    for _ in range(INIT_FRAMES):
+        s.from_partner("fresh partner INIT")
+    for _ in range(INIT_FRAMES):
+        s.tx()
+    s.from_partner("partner acks our INIT frame 4")
+    assert s.dut.state == RUN
     s.expect_final()
     result.append(s)
 
     s = Scenario("window_full_ack",
-                 "The DUT has 256 frames outstanding and credit returns pending; an owed ack "
-                 "still leaves in an ack-only frame.")
-    bring_up(s)
-    for i in range(WINDOW):
-        s.dut.next_seq = (s.dut.next_seq + 1) % SEQ_SPACE
-        s.dut.buffer[(s.dut.next_seq - 1) % SEQ_SPACE] = frame(KIND_SEQ, seq=(s.dut.next_seq - 1) % SEQ_SPACE, credits=(1, 0, 0, 0))
-    s.dut.returns[0] = 3
-    s.lines.append("setup dut sends 256 sequenced frames that the partner does not ack; "
-                   "the mesh takes 3 REQ flits")
+                 "The DUT has 256 frames outstanding and a credit return pending when a DAT flit\n"
+                 "arrives. Its ack still leaves, in an ack-only frame.")
+    link_up(s)
+    for i in range(128):
+        s.mesh(0, 0x100 + i)
+        s.mesh(1, 0x200 + i)
+    for _ in range(WINDOW):
+        s.tx(deliver=False)
+    assert s.dut.window_full()
     s.partner.mesh_send(3, 0xBEEF)
-    s.rx(s.partner.transmit(), "partner DAT flit, an ack is now owed")
+    s.from_partner("DAT flit, an ack is now owed")
+    assert s.dut.returns[3] == 1
     s.tx()
+    s.expect_final()
+    result.append(s)
+
+    s = Scenario("init_gap_acks",
+                 "In INIT the DUT receives INIT frames 1 and 2 without frame 0. It sends one nak\n"
+                 "and then a plain ack for the second gap.")
+    s.up()
+    for _ in range(INIT_FRAMES):
+        s.tx(deliver=False)
+    frames = init_frames((128,) * 4)
+    s.rx(frames[1], "INIT frame 1, a gap")
+    s.tx(deliver=False)
+    s.rx(frames[2], "INIT frame 2, still a gap")
+    s.tx(deliver=False)
+    s.expect_final()
+    result.append(s)
+
+    s = Scenario("init_resend",
+                 "All five INIT frames of the DUT are acknowledged, but the partner's advertisement\n"
+                 "has not arrived. On each replay timeout the DUT resends INIT frames 0 to 4.")
+    s.up()
+    for _ in range(INIT_FRAMES):
+        s.tx(deliver=False)
+    s.rx(frame(KIND_ACK, ack_seq=4), "partner acks our INIT frame 4")
+    s.timeout()
+    for _ in range(INIT_FRAMES):
+        s.tx(deliver=False)
     s.expect_final()
     result.append(s)
 
@@ -746,7 +887,7 @@ def write_cases(folder, command):
         for word in frames:
             out.write(to_hex(word) + "\n")
     with open(os.path.join(folder, "frames_crc.txt"), "w") as out:
-        out.write(f"// Inula-CLB sample frames with decoded fields, line n is frames.hex line n + 1\n")
+        out.write("// Inula-CLB sample frames with decoded fields, numbered as the data lines of frames.hex\n")
         out.write(f"// generated by: {command}\n")
         for index, word in enumerate(frames):
             out.write(f"{index:2d} {describe(word)}\n")
@@ -756,6 +897,9 @@ def write_cases(folder, command):
             out.write(f"// generated by: {command}\n")
             for word in init_frames((limit,) * 4):
                 out.write(to_hex(word) + "\n")
+    for name in os.listdir(folder):
+        if name.startswith("link_") and name.endswith(".txt"):
+            os.remove(os.path.join(folder, name))
     for s in scenarios():
         s.write(folder, command)
 

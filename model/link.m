@@ -10,6 +10,7 @@ const
   FAIL_LIMIT: 2;
   FLIT_IDS: 2;
   DISTURBANCES: 2;
+  RESET_DISTURBANCES: 1;
   FLITS_BOTH_WAYS: false;
   LIMIT_0: 1;
   LIMIT_1: 2;
@@ -17,7 +18,6 @@ const
   -- Rule changes found by this model. Set one to false to see its counterexample.
   FIX_ACK_WHEN_FULL: true;
   FIX_RESET_DRAIN: true;
-  FIX_REPLAY_SKIPS_ACKED: true;
   FIX_GAP_OWES_ACK: true;
   FIX_INIT_ACK_CHECK: true;
   FIX_INIT_RESEND: true;
@@ -299,12 +299,6 @@ begin
     endif;
 
     if a != s.acked_seq then
-      if FIX_REPLAY_SKIPS_ACKED & s.replay_on then
-        if Dist(s.replay_seq, s.acked_seq + 1) <= Dist(a, s.acked_seq + 1) then
-          s.replay_seq := (a + 1) % SEQS;
-          s.replay_on := s.replay_seq != s.next_seq;
-        endif;
-      endif;
       s.acked_seq := a;
       s.timeouts := 0;
       if s.state = INIT & a = INIT_FRAMES - 1 then s.init_acked := true; endif;
@@ -727,6 +721,7 @@ ruleset r: EndId do
   begin
     if flits_accepted | flits_sent[1 - r] then fault := DIRTY_RESET; else fault := CLEAN_RESET; endif;
     reset_end := r;
+    if disturbances > RESET_DISTURBANCES then disturbances := RESET_DISTURBANCES; endif;
     undefine flits_sent;
     undefine flits_accepted;
     ResetSide(r);

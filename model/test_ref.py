@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Checks of the Inula-CLB reference model. With --break the CRC polynomial is
-flipped in one bit, and every CRC check must then fail."""
+"""Checks of the Inula-CLB reference model. --break crc flips one bit of the
+CRC polynomial and --break protocol makes the receiver accept frames past a
+sequence gap; either must make the checks fail."""
 
 import random
 import sys
@@ -82,15 +83,37 @@ TESTS = [check_value, against_bitwise, kept_and_live, sealed_frames_check,
          pack_round_trip, init_adverts, soak]
 
 
+def accept_gaps():
+    receive = clb_ref.LinkEnd.receive
+
+    def broken(self, word):
+        f = clb_ref.unpack(word)
+        if (clb_ref.crc_ok(word) and f["kind"] == clb_ref.KIND_SEQ and self.advert_done
+                and f["seq"] != self.expected_seq):
+            word &= ~clb_ref.field_mask("seq")
+            word = clb_ref.seal(word | clb_ref.pack(seq=self.expected_seq))
+        receive(self, word)
+
+    clb_ref.LinkEnd.receive = broken
+
+
 def main():
-    if "--break" in sys.argv[1:]:
-        clb_ref.set_poly(clb_ref.POLY ^ 0x0020)
+    args = sys.argv[1:]
+    if "--break" in args:
+        what = args[args.index("--break") + 1] if len(args) > args.index("--break") + 1 else "crc"
+        if what == "crc":
+            clb_ref.set_poly(clb_ref.POLY ^ 0x0020)
+        elif what == "protocol":
+            accept_gaps()
+        else:
+            print(f"unknown --break {what}")
+            return 2
     passed = failed = 0
     for test in TESTS:
         try:
             test()
             passed += 1
-        except AssertionError as error:
+        except (AssertionError, clb_ref.ProtocolError) as error:
             failed += 1
             print(f"FAIL {test.__name__}: {error}")
     print(f"{passed} passed, {failed} failed")

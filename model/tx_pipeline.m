@@ -3,13 +3,12 @@
 -- edge-4 select
 
 const
-  SEQS: 8;
-  WINDOW: 4;
+  SEQS: 16;
+  WINDOW: 8;
 
   -- Rule changes found by this model. Set one to false to see its counterexample.
   FIX_WINDOW_COUNTS_PICK: true;
   FIX_REPLAY_WAITS_FOR_PIPELINE: true;
-  FIX_REPLAY_SKIPS_ACKED: true;
 
 type
   Seq: 0..SEQS-1;
@@ -147,15 +146,6 @@ ruleset partner: Partner; named: Seq; timer: boolean; flit: boolean do
     progress := partner != QUIET & named != acked_seq;
     if partner != QUIET then
       if named != acked_seq then
-        if FIX_REPLAY_SKIPS_ACKED & replay_on then
-          if Dist(replay_seq, acked_seq + 1) <= Dist(named, acked_seq + 1) then
-            replay_seq := (named + 1) % SEQS;
-            if replay_seq = next_seq then
-              replay_on := false;
-              undefine replay_seq;
-            endif;
-          endif;
-        endif;
         acked_seq := named;
       endif;
       if partner = NAK then
@@ -187,7 +177,5 @@ invariant "outstanding frames held" WindowHeld();
 
 invariant "window never exceeded" Outstanding() <= WINDOW;
 
-invariant "replay reads only outstanding frames"
-  FIX_REPLAY_SKIPS_ACKED & replay_on -> Dist(replay_seq, acked_seq + 1) < Outstanding();
 
 liveness "pipeline drains" Outstanding() = 0 & !replay_on & !pick_valid & !packer_valid & !read_valid;

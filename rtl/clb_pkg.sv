@@ -53,8 +53,6 @@ package clb_pkg;
   localparam logic [15:0] CRC_POLY = 16'h1021;
   localparam logic [15:0] CRC_SEED = 16'hFFFF;
 
-  typedef logic [CRC_WIDTH-1:0][KEPT_WIDTH-1:0] crc_matrix_t;
-
   function automatic logic [15:0] crc16_zero_step(input logic [15:0] state);
     logic [15:0] next;
     next = {state[14:0], 1'b0};
@@ -64,15 +62,18 @@ package clb_pkg;
     return next;
   endfunction
 
-  // Row j has bit i set when frame bit i alone flips CRC bit j. Frame bit i
-  // is followed by i more bits, so its column is the polynomial shifted i times.
-  function automatic crc_matrix_t crc16_matrix();
-    crc_matrix_t matrix;
+  // Row j of the matrix has bit i set when frame bit i alone flips CRC bit j.
+  // Frame bit i is followed by i more bits, so its column is the polynomial
+  // shifted i times. The function builds the rows in one flat vector, row j at
+  // j * KEPT_WIDTH, because Icarus takes no variable index into a packed
+  // array in a constant function.
+  function automatic logic [CRC_WIDTH*KEPT_WIDTH-1:0] crc16_matrix();
+    logic [CRC_WIDTH*KEPT_WIDTH-1:0] matrix;
     logic [15:0] column;
     column = CRC_POLY;
     for (int i = 0; i < KEPT_WIDTH; i++) begin
       for (int j = 0; j < CRC_WIDTH; j++) begin
-        matrix[j][i] = column[j];
+        matrix[j*KEPT_WIDTH + i] = column[j];
       end
       column = crc16_zero_step(column);
     end
@@ -89,14 +90,17 @@ package clb_pkg;
     return state;
   endfunction
 
-  localparam crc_matrix_t CRC_MATRIX = crc16_matrix();
+  typedef logic [CRC_WIDTH-1:0][KEPT_WIDTH-1:0] crc_matrix_t;
+
+  localparam logic [CRC_WIDTH*KEPT_WIDTH-1:0] CRC_ROWS = crc16_matrix();
+  localparam crc_matrix_t CRC_MATRIX = CRC_ROWS;
   localparam logic [15:0] CRC_SEED_TERM = crc16_seed_term();
 
   // Linear part only (zero seed), one flat XOR tree per CRC bit
   function automatic logic [15:0] crc16_linear(input logic [KEPT_WIDTH-1:0] bits);
     logic [15:0] crc;
     for (int j = 0; j < CRC_WIDTH; j++) begin
-      crc[j] = ^(bits & CRC_MATRIX[j]);
+      crc[j] = ^(bits & CRC_ROWS[j*KEPT_WIDTH +: KEPT_WIDTH]);
     end
     return crc;
   endfunction
@@ -110,7 +114,7 @@ package clb_pkg;
   function automatic logic [15:0] crc16_live(input logic [LIVE_WIDTH-1:0] live);
     logic [15:0] crc;
     for (int j = 0; j < CRC_WIDTH; j++) begin
-      crc[j] = ^(live & CRC_MATRIX[j][LIVE_LSB +: LIVE_WIDTH]);
+      crc[j] = ^(live & CRC_ROWS[j*KEPT_WIDTH + LIVE_LSB +: LIVE_WIDTH]);
     end
     return crc;
   endfunction

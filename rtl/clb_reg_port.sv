@@ -1,7 +1,6 @@
 // Register port front end on reg_clk. It captures a request and raises its request level, takes
 // the read data once the core's acknowledge level is seen, and raises reg_ack. The level drops
-// when reg_req falls, and reg_ack follows once the core's acknowledge has fallen. A request held
-// high through a register-port reset is ignored until reg_req has been seen low.
+// when reg_req falls, and reg_ack follows once the core's acknowledge has fallen.
 module clb_reg_port (
   input  logic        reg_clk,
   input  logic        port_rst_n,
@@ -30,22 +29,13 @@ module clb_reg_port (
     .out (acknowledge_seen)
   );
 
-  logic armed;
   logic done;
   logic start;
   logic finish;
 
   // Phases: idle, request level high, acknowledged, closing
-  assign start = armed && reg_req && !request_level && !done && !acknowledge_seen;
+  assign start = reg_req && !request_level && !done && !acknowledge_seen;
   assign finish = request_level && !done && acknowledge_seen && core_ready;
-
-  always_ff @(posedge reg_clk) begin
-    if (!port_rst_n) begin
-      armed <= 1'b0;
-    end else if (!reg_req) begin
-      armed <= 1'b1;
-    end
-  end
 
   // A core reset ends an acknowledged access, so that it is not performed again after the reset
   always_ff @(posedge reg_clk) begin

@@ -3,7 +3,7 @@
 // 256x128 RAMs at the low 8 bits of its sequence number. A nak or a timer
 // expiry starts a replay, which reads one frame per cycle up to next_seq - 1
 // once the pick and packer registers have drained into the RAM, so a read and
-// a write never meet on one edge. Acks move acked_seq and skip the replay past
+// a write never meet on one edge. Acks free frames and skip the replay past
 // frames that they cover.
 module clb_replay
   import clb_pkg::*;
@@ -51,12 +51,19 @@ module clb_replay
 
   logic                   live;
   logic                   in_init;
-  logic [SEQ_WIDTH-1:0]   acked_seq;
+  logic [SEQ_WIDTH-1:0]   oldest_seq;
+  logic [SEQ_WIDTH-1:0]   ack_offset;
+  logic [SEQ_WIDTH-1:0]   replay_offset;
   logic [SEQ_WIDTH-1:0]   outstanding;
-  logic [SEQ_WIDTH-1:0]   ack_distance;
+  logic                   ack_repeat;
+  logic                   far_seen;
+  logic                   far_seen_nak;
+  logic [SEQ_WIDTH-1:0]   far_seen_seq;
   logic                   ack_seen;
   logic                   ack_in_window;
   logic                   ack_progress;
+  logic                   ack_moves;
+  logic                   nak_seen;
   logic                   nak_taken;
   logic                   replay_on;
   logic                   replay_from_init;
@@ -79,15 +86,38 @@ module clb_replay
 
   assign live = link_state == LINK_INIT || link_state == LINK_RUN;
   assign in_init = link_state == LINK_INIT;
-  assign outstanding = next_seq - acked_seq - 1'b1;
 
-  // ack or nak from the partner
-  assign ack_seen = live && far_valid && far_ack_valid;
-  assign ack_distance = far_ack_seq - acked_seq;
-  assign ack_in_window = ack_distance <= outstanding;
-  assign ack_progress = ack_seen && ack_in_window && ack_distance != '0;
-  assign nak_taken = ack_seen && ack_in_window && far_nak;
-  assign after_ack = far_ack_seq + 1'b1;
+  // We keep oldest_seq = acked_seq + 1 (acked_seq starts at 511), so every
+  // window test is one subtraction from it
+  assign outstanding = next_seq - oldest_seq;
+
+  // The partner's ack and nak are registered here before they are judged,
+  // because they cross from the receive half and the window check, the skip
+  // and the replay restart behind them would not fit in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      far_seen <= 1'b0;
+      far_seen_nak <= 1'b0;
+      far_seen_seq <= '0;
+    end else begin
+      far_seen <= far_valid && far_ack_valid;
+      far_seen_nak <= far_nak;
+      far_seen_seq <= far_ack_seq;
+    end
+  end
+
+  assign ack_seen = live && far_seen;
+  assign ack_offset = far_seen_seq - oldest_seq;
+  assign ack_repeat = ack_offset == '1;
+  assign ack_in_window = ack_repeat || ack_offset < outstanding;
+  assign ack_progress = ack_seen && !ack_repeat && ack_offset < outstanding;
+  assign nak_taken = ack_seen && ack_in_window && far_seen_nak;
+  assign after_ack = far_seen_seq + 1'b1;
+
+  // The timer and the timeout count use the ack before the window check, to
+  // keep them off the long path. An ack outside the window is fatal anyway.
+  assign ack_moves = ack_seen && !ack_repeat;
+  assign nak_seen = ack_seen && far_seen_nak;
 
   // RAM port: the packer's write goes first, reads wait for both registers
   assign write = pack_valid;
@@ -109,20 +139,24 @@ module clb_replay
   // timeout. Entering RUN cancels a replay of INIT frames.
   assign read_seq_next = read ? replay_seq + 1'b1 : replay_seq;
   assign read_on_next = replay_on && !(read && read_seq_next == next_seq) && !(replay_from_init && !in_init);
-  assign skip = ack_progress && read_on_next && (read_seq_next - acked_seq - 1'b1) <= (far_ack_seq - acked_seq - 1'b1);
+
+  // The skip compares the pointer before this cycle's read, which gives the
+  // same result and keeps the read off the compare
+  assign replay_offset = replay_seq - oldest_seq;
+  assign skip = ack_progress && replay_on && replay_offset <= ack_offset;
 
   always_comb begin
     replay_seq_next = read_seq_next;
     replay_on_next = read_on_next;
     if (skip) begin
       replay_seq_next = after_ack;
-      replay_on_next = after_ack != next_seq;
+      replay_on_next = read_on_next && after_ack != next_seq;
     end
     if (nak_taken) begin
       replay_seq_next = after_ack;
       replay_on_next = after_ack != next_seq;
     end else if (expire) begin
-      replay_seq_next = in_init ? '0 : acked_seq + 1'b1;
+      replay_seq_next = in_init ? '0 : oldest_seq;
       replay_on_next = !timeouts_fatal;
     end
     if (!live) begin
@@ -140,10 +174,10 @@ module clb_replay
       replay_on <= replay_on_next;
       replay_seq <= replay_seq_next;
       replay_valid <= read;
-      if (!replay_on_next) begin
-        replay_from_init <= 1'b0;
-      end else if (nak_taken || expire) begin
+      if (nak_taken || expire) begin
         replay_from_init <= in_init;
+      end else if (!replay_on) begin
+        replay_from_init <= 1'b0;
       end
     end
   end
@@ -151,11 +185,11 @@ module clb_replay
   // ack pointer
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      acked_seq <= '1;
+      oldest_seq <= '0;
       tx_init_acked <= 1'b0;
     end else if (ack_progress) begin
-      acked_seq <= far_ack_seq;
-      if (in_init && far_ack_seq == LAST_INIT_SEQ) begin
+      oldest_seq <= after_ack;
+      if (in_init && far_seen_seq == LAST_INIT_SEQ) begin
         tx_init_acked <= 1'b1;
       end
     end
@@ -163,17 +197,19 @@ module clb_replay
 
   // Replay timer. In INIT it also runs with nothing outstanding once all INIT
   // frames are packed, so that they are sent again until the partner's
-  // advertisement is complete. timer_hit is registered one count ahead, and
-  // the expiry is dropped when ack progress or a nak comes in the same cycle.
+  // advertisement is complete. timer_hit is registered one count ahead. The
+  // expiry is dropped when a nak or an ack naming a new frame comes in the
+  // same cycle, judged before the window check to keep this path short. An
+  // ack outside the window is fatal anyway.
   assign counting = live && !replay_on && (outstanding != '0 || (in_init && next_seq == RUN_FIRST_SEQ && !rx_init_done));
-  assign expire = timer_hit && counting && !ack_progress && !nak_taken;
+  assign expire = timer_hit && counting && !ack_moves && !nak_seen;
   assign timeouts_fatal = !in_init && {1'b0, timeouts_in_row} + 5'd1 >= {1'b0, fail_limit};
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       timer <= 16'd0;
       timer_hit <= 1'b0;
-    end else if (!counting || ack_progress || nak_taken || expire) begin
+    end else if (!counting || ack_moves || nak_seen || timer_hit) begin
       timer <= 16'd0;
       timer_hit <= 1'b0;
     end else begin
@@ -185,7 +221,7 @@ module clb_replay
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       timeouts_in_row <= 4'd0;
-    end else if (ack_progress) begin
+    end else if (ack_moves) begin
       timeouts_in_row <= 4'd0;
     end else if (expire && !in_init && !timeouts_fatal) begin
       timeouts_in_row <= timeouts_in_row + 4'd1;
@@ -210,8 +246,8 @@ module clb_replay
   end
 
   // The arbiter and packer stop as soon as a nak arrives or the timer is
-  // about to expire, before either is checked, to keep this path short
-  assign replay_hold = replay_on || timer_hit || (far_valid && far_nak);
+  // about to expire, before either is checked
+  assign replay_hold = replay_on || timer_hit || (far_valid && far_nak) || (far_seen && far_seen_nak);
   assign tx_replay_active = replay_on;
   assign clock_en = write || read;
 
@@ -223,7 +259,7 @@ module clb_replay
     end
     if (core_rst_n && read) begin
       assert (replay_seq != next_seq);
-      assert (in_init || replay_seq - acked_seq - 1'b1 < outstanding);
+      assert (in_init || replay_offset < outstanding);
     end
   end
 

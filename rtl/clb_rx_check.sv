@@ -170,7 +170,7 @@ module clb_rx_check
   assign reset_partner = good && kind_init2 && init_done && tx_init_acked && ack_none2;
   assign take_ack = good && !reset_partner;
 
-  // Receive rules 3 to 6
+  // Sequence and kind checks
   assign in_phase = good && ((kind_init2 && !init_done) || (kind_seq2 && init_done));
   assign in_order = seq2 == expected_seq;
   assign behind = last_seq - seq2;

@@ -22,6 +22,8 @@ module clb_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam real REG_RESET_NS = 40.0;
   localparam int RESET_SETTLE = 8;
+  // The mesh sends nothing in the first cycles after rst_n rises, while the bridge is still in reset
+  localparam int MESH_WAIT = 3;
 
   localparam int BRIDGE_FIRST = 0;
   localparam int PARTNER_FIRST = 1;
@@ -153,6 +155,7 @@ module clb_tb;
   bit junk_rx_data = 0;
   bit spend_held_on = 0;
   int reset_low = 0;
+  int since_release = 0;
   longint spent_flits = 0;
 
   // running counts for windows
@@ -232,6 +235,10 @@ module clb_tb;
     sink_flit[DAT] = flit_t'(chi_txdat_flit);
 
     // mesh credit state follows rst_n
+    if (!rst_n)
+      since_release = 0;
+    else if (since_release < MESH_WAIT)
+      since_release++;
     if (!rst_n) begin
       reset_low++;
       mesh_in.reset();
@@ -287,7 +294,7 @@ module clb_tb;
       source_flit[n] = '0;
       sink_credit[n] = 0;
     end
-    if (checks_on && rst_n) begin
+    if (checks_on && rst_n && since_release >= MESH_WAIT) begin
       mesh_in.step(cycle, lcrdv, source_valid, source_flit);
       mesh_out.step(cycle, sink_valid, sink_flit, sink_credit);
       if (spend_held_on) begin
@@ -537,6 +544,17 @@ module clb_tb;
 
   task automatic core_reset(int length);
     #((0.05 + rng.range(0, 900) / 1000.0) * period_ns);
+    rst_n = 1'b0;
+    bridge_reset_bookkeeping();
+    #(real'(length) * period_ns);
+    rst_n = 1'b1;
+    cycles(2);
+  endtask
+
+  // rst_n rising a fifth of a cycle after a rising edge of clk
+  task automatic core_reset_early_release(int length);
+    @(posedge clk);
+    #(0.2 * period_ns);
     rst_n = 1'b0;
     bridge_reset_bookkeeping();
     #(real'(length) * period_ns);
@@ -1123,6 +1141,7 @@ module clb_tb;
 
   task automatic test_credits();
     int partner_limits [4];
+    longint start;
     real tx_rate;
     real rx_rate;
     longint length;
@@ -1160,6 +1179,26 @@ module clb_tb;
       fail($sformatf("starvation: %0d DAT flits out in %0d cycles", window_delivered(DAT), length));
     drain_all(4000, "starvation");
     expect_counters(0, 0, 0, 0, 0, "starvation");
+
+    // A mesh with two buffers per channel grants its two credits in the
+    // first cycles that it may after rst_n, and the bridge must still deliver everything.
+    for (int n = 0; n < 4; n++)
+      mesh_out.max_credits[n] = 2;
+    core_reset_early_release(CORE_RESET_CYCLES);
+    partner_reset();
+    bring_up(BRIDGE_FIRST, 3000);
+    traffic(0, 1);
+    cycles(300);
+    for (int n = 0; n < 4; n++)
+      partner.to_send[n] = 0;
+    start = cycle;
+    while (board_far.pending_total() > 0 && cycle - start < 2000)
+      cycles(1);
+    if (board_far.pending_total() > 0)
+      fail($sformatf("two mesh credits from reset: %0d flits stuck, REQ %0d SNP %0d RSP %0d DAT %0d",
+                     board_far.pending_total(), board_far.pending(REQ), board_far.pending(SNP),
+                     board_far.pending(RSP), board_far.pending(DAT)));
+    drain_all(3000, "two mesh credits from reset");
   endtask
 
   task automatic test_registers();

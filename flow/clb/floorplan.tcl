@@ -35,17 +35,22 @@ set queue_height [macro_height [lindex $queues 0]]
 
 # Transmit columns, from the seam: seam column, replay pair A (slices 3 and 2), middle column,
 # replay pair B (slices 1 and 0), east column. The pair members stand back to back, pins outward.
-# The seam column holds a staging pair that must keep a channel from its mirror image.
 set column_free [expr {$core_x1 - $seam - 4 * $replay_width}]
-set seam_column [expr {max(0.42 * $column_free, 2 * $staging_width + $macro_channel_min + 2.0)}]
-set middle_column [expr {0.55 * ($column_free - $seam_column)}]
+set seam_column [expr {max(0.36 * $column_free, 2 * $staging_width + 2.0)}]
+set middle_column [expr {0.52 * ($column_free - $seam_column)}]
+set east_column [expr {$column_free - $seam_column - $middle_column}]
 set pair_a_x [expr {$seam + $seam_column}]
 set pair_b_x [expr {$pair_a_x + 2 * $replay_width + $middle_column}]
+
+# The replay row stands under the staging band. Where that leaves the south band too short
+# for rows with taps, the row is flush with the south edge and the PHY logic takes the columns.
 set replay_y [snap_down [expr {$core_y1 - $staging_height - $replay_height}] $macro_grid]
-set east_column [expr {$column_free - $seam_column - $middle_column}]
-foreach {space size} [list "middle column" $middle_column "east column" $east_column "south band" [expr {$replay_y - $core_y0}]] {
+if {$replay_y - $core_y0 < $macro_channel_min} {
+    set replay_y $core_y0
+}
+foreach {space size} [list "middle column" $middle_column "east column" $east_column] {
     if {$size < $macro_channel_min} {
-        error "the core is too small: the $space is [format %.2f $size] um"
+        error "the core is too narrow: the $space is [format %.2f $size] um"
     }
 }
 put_macro [lindex $replay 3] $pair_a_x $replay_y R0
@@ -69,16 +74,30 @@ foreach inst $staging slot $band_slots {
     put_macro $inst $x $staging_y $orient
 }
 
-# Receive queues in the mirrored slots, in two rows: DAT on top, then REQ, SNP and RSP
+# Receive queues in the mirrored slots, in two rows: DAT on top, then REQ, SNP and RSP.
+# The pair next to the seam moves west until it keeps a channel from the staging pair.
+set rx_slots {}
+foreach slot $band_slots {
+    lassign $slot x orient
+    lappend rx_slots [list [mirror_x $x $queue_width] [mirror_orient $orient]]
+}
+set seam_gap [expr {[lindex $band_slots 4 0] - ([lindex $rx_slots 4 0] + $queue_width)}]
+set shift [expr {max(0.0, $macro_channel_min - $seam_gap)}]
+foreach index {3 4} {
+    lset rx_slots $index 0 [expr {[lindex $rx_slots $index 0] - $shift}]
+}
+if {[lindex $rx_slots 3 0] - ([lindex $rx_slots 2 0] + $queue_width) < $macro_channel_min} {
+    error "the core is too narrow for the receive queue pairs"
+}
 set queue_top_y [snap_down [expr {$core_y1 - $queue_height}] $macro_grid]
 set queue_low_y [expr {$queue_top_y - $queue_height}]
-foreach inst [lrange $queues 0 4] slot $band_slots {
+foreach inst [lrange $queues 0 4] slot $rx_slots {
     lassign $slot x orient
-    put_macro $inst [mirror_x $x $queue_width] $queue_top_y [mirror_orient $orient]
+    put_macro $inst $x $queue_top_y $orient
 }
-foreach inst [lrange $queues 5 9] slot $band_slots {
+foreach inst [lrange $queues 5 9] slot $rx_slots {
     lassign $slot x orient
-    put_macro $inst [mirror_x $x $queue_width] $queue_low_y [mirror_orient $orient]
+    put_macro $inst $x $queue_low_y $orient
 }
 
 # Pins follow the data. Control channels sit next to the seam over the control queues,

@@ -41,6 +41,8 @@ set route_layer_adjustment 0.25
 set scan_chain_count 17
 set scan_reg_clk_chain 16
 set scan_no_tail_patterns {*_sync.stage*}
+set scan_enable_buffer BUFx4f_ASAP7_75t_L
+set scan_enable_leaf 32
 
 # clock tree
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}

@@ -9,6 +9,7 @@ set_dont_use $kit_dont_use
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -verbose
 
 detailed_placement
 optimize_mirroring

@@ -9,7 +9,8 @@ proc find_macros {master pattern} {
         }
     }
     set found {}
-    foreach pair [lsort -dictionary -index 0 $named] {
+    # The SNP queue names its two macros low and high
+    foreach pair [lsort -dictionary -index 0 [string map {_low _0 _high _1} $named]] {
         lappend found [lindex $pair 1]
     }
     return $found

@@ -129,6 +129,58 @@ foreach inst [$block getInsts] {
     $test_enable connect $scan_enable
 }
 
+# The scan enable reaches every scan flop and clock gate. repair_design strings a net that wide
+# into one long chain of buffers, so it gets a tree here: the loads are split into quarters at
+# the median x and y until a leaf buffer drives at most scan_enable_leaf of them.
+set tree_master [$db findMaster $scan_enable_buffer]
+set tree_count 0
+proc grow_enable_tree {loads} {
+    set net [odb::dbNet_create $::block "scan_en_tree_$::tree_count"]
+    set buffer [odb::dbInst_create $::block $::tree_master "scan_en_buffer_$::tree_count"]
+    incr ::tree_count
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach load $loads {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+    }
+    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    if {[llength $loads] <= $::scan_enable_leaf} {
+        foreach load $loads {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+    } else {
+        set halves {}
+        set by_x [lsort -integer -index 1 $loads]
+        set middle [expr {[llength $by_x] / 2}]
+        foreach half [list [lrange $by_x 0 [expr {$middle - 1}]] [lrange $by_x $middle end]] {
+            set by_y [lsort -integer -index 2 $half]
+            set middle_y [expr {[llength $by_y] / 2}]
+            lappend halves [lrange $by_y 0 [expr {$middle_y - 1}]] [lrange $by_y $middle_y end]
+        }
+        foreach quarter $halves {
+            if {[llength $quarter]} {
+                [grow_enable_tree $quarter] connect $net
+            }
+        }
+    }
+    return [$buffer findITerm A]
+}
+
+set enable_loads {}
+foreach iterm [$scan_enable getITerms] {
+    if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend enable_loads [list $iterm [$box xMin] [$box yMin]]
+    }
+}
+[grow_enable_tree $enable_loads] connect $scan_enable
+puts "scan: scan_en drives [llength $enable_loads] pins through $tree_count buffers"
+
 # scan flops by the port that clocks them
 set domains {}
 foreach inst [$block getInsts] {
