@@ -142,10 +142,27 @@ clean-flow:
 # Verification and sign-off
 # ---------------------------------------------------------------------------
 
-# test:
+.PHONY: bench model ci-function ci-flow signoff
 
-# bench:
+# Testbench on the RTL, as sign-off runs it
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# model:
+# Murphi models of the link and the transmit pipeline (outside CI, a few minutes each)
+model:
+	sh model/run.sh
 
-# signoff:
+# CI: function checks and mutants
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff/ci-function
+
+# CI: the flow through placement with its constraint checks, early sign-off and the
+# floorplan check, which must also be seen to fail on a wrong setting
+ci-flow: place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
+
+# The whole sign-off on a rebuilt design
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG)

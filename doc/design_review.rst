@@ -26,12 +26,12 @@ R3   A bridge reset alone leaves the partner in RUN, and   high     INIT frame k
                                                                     repeated timeouts are fatal                       out-of-window ack)
 R4   Ten receive-queue macros do not fit in one row of     high     two rows of five; staging macros above the TX     floorplan script and
      the RX half.                                                   logic columns                                     ``make check-floorplan``
-R5   4-bit credit returns at one null frame per 16 cycles  medium   5-bit credit fields                               ``test=review`` (one-way runs
+R5   4-bit credit returns at one null frame per 16 cycles  medium   5-bit credit fields                               ``test=oneway`` (one-way runs
      starve one-way traffic (15 frames in 16).                                                                        in each direction)
-R6   A control staging depth of 4 runs a REQ-only stream   medium   ``CTL_DEPTH`` kept within 6 to 12, the credit     ``test=review`` (one control
+R6   A control staging depth of 4 runs a REQ-only stream   medium   ``CTL_DEPTH`` kept within 6 to 12, the credit     ``test=oneway`` (one control
      at 0.8 flits per cycle.                                        loop derived in the specification                 network at full rate beside
                                                                                                                       DAT)
-R7   Mesh router credits survive a core reset or FAILED,   medium   the router's credit state shares ``rst_n``        ``test=link_loss``,
+R7   Mesh router credits survive a core reset or FAILED,   medium   the router's credit state shares ``rst_n``        ``test=linkloss``,
      so the router can hold 16 credits.                             (integration rule); FAILED still accepts and      ``test=resets``
                                                                     drops flits sent against earlier credits
 R8   Static IR drop over 3% if each bump is one source     medium   bumps on a 40 um pitch, given as points along     sign-off ``ir`` check on the
@@ -44,19 +44,19 @@ Second reading of the plan
 ==== ===================================================== ======== ================================================= ===============================
 id   failing case                                          severity fix                                               covered by
 ==== ===================================================== ======== ================================================= ===============================
-C1   A nearly full queue (127) takes a replayed duplicate  high     the pending write counts towards the not-full     ``test=cases`` (127 flits,
+C1   A nearly full queue (127) takes a replayed duplicate  high     the pending write counts towards the not-full     ``test=review`` (127 flits,
      speculatively. The next, accepted frame is blocked             flag only if its frame was accepted, selected by  corrupted frame and acks,
      by the pending count, and the pointer then commits             the registered check result                       back-to-back replay)
      the duplicate's slot: one flit delivered twice and
      one lost.
-C2   One side enters RUN before the other has its ack.     high     acks are taken from every good frame in any       ``test=cases`` (asymmetric
+C2   One side enters RUN before the other has its ack.     high     acks are taken from every good frame in any       ``test=linkup`` (asymmetric
      The other drops every non-INIT frame and never gets            state; a duplicate INIT in RUN is answered with   link-up, lost ack of INIT
      the ack, so it times out to FAILED.                            a fresh ack; a receiver judges kinds by its own   frame 4)
                                                                     receive half only
-C3   One bit error in an ack-only frame on a quiet link    high     after an error only sequenced frames are          ``test=cases`` (corrupted
+C3   One bit error in an ack-only frame on a quiet link    high     after an error only sequenced frames are          ``test=idle`` (corrupted
      makes the receiver drop every later ack, and the               refused; acks are taken from every good frame;    ack-only frame on a quiet
      sender times out to FAILED.                                    duplicates are acknowledged again                 link)
-C4   The receiver cannot tell when the credit              high     exactly five INIT frames, 0 to 4, with zero       ``test=cases`` (limits 16 and
+C4   The receiver cannot tell when the credit              high     exactly five INIT frames, 0 to 4, with zero       ``test=linkup`` (limits 16 and
      advertisement is complete, so two readings of the              fields where nothing remains; complete when       128 on the two ends),
      plan disagree.                                                 frame 4 is accepted; RUN continues at 5           ``test=credits``
 C5   The port budgets have no clock reference, and the     medium   outside registers are taken as clocked at the     sign-off ``timing`` (port
@@ -71,11 +71,22 @@ Our own findings
 ==== ===================================================== ======== ================================================= ===============================
 id   failing case                                          severity fix                                               covered by
 ==== ===================================================== ======== ================================================= ===============================
-O1   The partner is reset alone after its INIT frames      low      none. The partner fails as soon as we send any    listed as a limitation in the
-     were acknowledged but before it sent a sequenced               sequenced frame, and we then fail on repeated     specification
-     frame. We take its new INIT frames as duplicates,              timeouts.
-     and on a link with no traffic from our side both
-     ends wait.
-O2   A flit sent by the mesh without a credit would        low      dropped and counted in ``LOST_FLITS``             ``test=link_loss``
+O1   The partner is reset alone after our INIT frames were medium   an INIT frame acking none of our frames after our found by the link model;
+     acknowledged but before it sent a sequenced frame. We          INIT frame 4 was acknowledged is fatal event 3    ``test=resets`` (our side
+     take its new INIT frames as duplicates, and on a                                                                 restarting)
+     quiet link both ends wait.
+O2   A flit sent by the mesh without a credit would        low      dropped and counted in ``LOST_FLITS``             ``test=registers``
      overfill the staging.
+O3   With both windows full and credit returns pending,    high     an owed ack leaves in an ack-only frame while the found by the link model;
+     neither side may send a sequenced null frame, so               window is full                                    ``test=replay`` (256
+     neither gets the ack it waits for.                                                                               outstanding)
+O4   An ack that arrives during a replay leaves the replay high     the replay read pointer skips frames that the ack found by both models
+     reading frames that are already freed and may be               covers, and the replay ends at ``next_seq``
+     overwritten.
+O5   A replay read on the edge where the packer register   high     replay reads wait until the pick and packer       found by the pipeline model;
+     writes its frame collides on the single-port RAM, and          registers are empty; the window counts picked     assertions in ``clb_replay``
+     a pick in flight can exceed the window.                        frames
+O6   A side whose INIT frames were all acknowledged while  medium   in INIT the timer also runs while the             found by the link model;
+     it lacks the partner's advertisement waits forever if          advertisement is incomplete, and a timeout        ``test=linkup``
+     that advertisement was lost.                                   replays the INIT frames from 0
 ==== ===================================================== ======== ================================================= ===============================

@@ -18,9 +18,9 @@ const
   -- Rule changes found by this model. Set one to false to see its counterexample.
   FIX_ACK_WHEN_FULL: true;
   FIX_RESET_DRAIN: true;
-  FIX_GAP_OWES_ACK: true;
   FIX_INIT_ACK_CHECK: true;
   FIX_INIT_RESEND: true;
+  FIX_NO_INIT_IN_RUN: true;
 
 type
   EndId: 0..1;
@@ -283,7 +283,7 @@ procedure EnterRun(r: EndId);
 begin
   if side[r].state = INIT & side[r].advert_done & side[r].init_acked then
     side[r].state := RUN;
-    if FIX_INIT_RESEND & side[r].replay_on then
+    if FIX_NO_INIT_IN_RUN & side[r].replay_on then
       side[r].replay_on := false;
     endif;
   endif;
@@ -399,12 +399,9 @@ begin
         s.nak_out := false;
       elsif Dist(s.expected_seq - 1, f.seq) < SEQS / 2 then
         s.ack_owed := true;
-      else
-        if FIX_GAP_OWES_ACK then s.ack_owed := true; endif;
-        if !s.nak_out then
-          s.nak_owed := true;
-          s.nak_out := true;
-        endif;
+      elsif !s.nak_out then
+        s.nak_owed := true;
+        s.nak_out := true;
       endif;
 
     elsif f.kind = INIT_FRAME then

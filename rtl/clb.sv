@@ -4,7 +4,7 @@
 module clb
   import clb_pkg::*;
 #(
-  parameter int CTL_DEPTH = 8
+  parameter int CTL_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -67,6 +67,7 @@ module clb_replay
   logic                   nak_taken;
   logic                   replay_on;
   logic                   replay_from_init;
+  logic                   init_replay_over;
   logic [SEQ_WIDTH-1:0]   replay_seq;
   logic                   read;
   logic                   write;
@@ -119,9 +120,11 @@ module clb_replay
   assign ack_moves = ack_seen && !ack_repeat;
   assign nak_seen = ack_seen && far_seen_nak;
 
-  // RAM port: the packer's write goes first, reads wait for both registers
+  // RAM port: the packer's write goes first, reads wait for both registers.
+  // A replay of INIT frames reads nothing more once the link is in RUN.
+  assign init_replay_over = replay_from_init && !in_init;
   assign write = pack_valid;
-  assign read = live && replay_on && !pack_valid && !pick_pending;
+  assign read = live && replay_on && !init_replay_over && !pack_valid && !pick_pending;
   assign ram_addr = write ? pack_frame[SEQ_LSB +: 8] : replay_seq[7:0];
 
   for (genvar slice = 0; slice < RAMS; slice++) begin : g_ram
@@ -138,7 +141,7 @@ module clb_replay
   // Replay pointer: the read, then acks that cover it, then a nak or a
   // timeout. Entering RUN cancels a replay of INIT frames.
   assign read_seq_next = read ? replay_seq + 1'b1 : replay_seq;
-  assign read_on_next = replay_on && !(read && read_seq_next == next_seq) && !(replay_from_init && !in_init);
+  assign read_on_next = replay_on && !(read && read_seq_next == next_seq) && !init_replay_over;
 
   // The skip compares the pointer before this cycle's read, which gives the
   // same result and keeps the read off the compare
@@ -199,8 +202,7 @@ module clb_replay
   // frames are packed, so that they are sent again until the partner's
   // advertisement is complete. timer_hit is registered one count ahead. The
   // expiry is dropped when a nak or an ack naming a new frame comes in the
-  // same cycle, judged before the window check to keep this path short. An
-  // ack outside the window is fatal anyway.
+  // same cycle.
   assign counting = live && !replay_on && (outstanding != '0 || (in_init && next_seq == RUN_FIRST_SEQ && !rx_init_done));
   assign expire = timer_hit && counting && !ack_moves && !nak_seen;
   assign timeouts_fatal = !in_init && {1'b0, timeouts_in_row} + 5'd1 >= {1'b0, fail_limit};
