@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/clb/setup.tcl",
     "sdc": [
-      "constraints/clb_func.sdc",
-      "constraints/clb_shift.sdc"
+      "constraints/clb_func.sdc"
     ]
   },
   "goal": {

@@ -82,7 +82,7 @@ def crc16_bytes(data, init=0xFFFF):
 
 
 def crc16_frame(word, init=0xFFFF):
-    # bits 495:0, bit 495 first; 496 bits are exactly 62 bytes
+    # bits 495:0 with bit 495 first, which is exactly 62 bytes
     body = word & ((1 << CRC_BITS) - 1)
     return crc16_bytes(body.to_bytes(CRC_BITS // 8, "big"), init)
 
@@ -780,7 +780,7 @@ def scenarios():
     s.mesh(3, 0xD1)
     s.mesh(3, 0xD2)
     s.tx()
-    assert s.dut.transmit() is None or True
+    assert s.dut.far[3] == 0 and len(s.dut.staged[3]) == 1
     s.partner.mesh_take(3)
     s.from_partner("partner returns the DAT credit")
     s.tx()

@@ -535,7 +535,8 @@ ruleset r: EndId do
       k: Kept;
   begin
     alias s: side[r] do
-      if s.state = INIT then
+      -- INIT frames are rebuilt, since a resend also covers acknowledged ones
+      if s.state = INIT | isundefined(s.buffer[s.replay_seq % WINDOW].kind) then
         k.kind := INIT_FRAME;
         k.has_flit := false;
         undefine k.flit;

@@ -51,6 +51,7 @@ module clb_tx_pack
   logic                                link_run;
   logic                                init_active;
   logic                                flit_pack;
+  logic                                init_mode;
   logic                                init_pack;
   logic                                pack;
   logic                                frame_write;
@@ -141,22 +142,25 @@ module clb_tx_pack
 
   // what goes into this frame
   assign flit_pack = link_run && (pick_dat_valid || pick_ctl_type != CTL_NONE);
-  assign init_pack = init_active && link_state == LINK_INIT && !replay_hold;
+  assign init_mode = init_active && link_state == LINK_INIT;
+  assign init_pack = init_mode && !replay_hold;
   assign null_pack = link_run && !replay_hold && window_open && null_due && returns_pending && !rx_nak_owed && !flit_pack && !pack_valid;
   assign pack = flit_pack || init_pack || null_pack;
 
-  // The register may also load when a null frame only might go. This keeps
-  // the wide enable shallow, and the extra load is unused because pack_valid
-  // stays low.
-  assign frame_write = flit_pack || init_pack || (link_run && null_due && !pack_valid && returns_pending);
+  // The register may also load when an INIT or null frame only might go.
+  // This keeps the replay hold and the credit logic off the wide enable, and
+  // the extra load is unused because pack_valid stays low.
+  assign frame_write = flit_pack || init_mode || (link_run && null_due && !pack_valid && returns_pending);
 
-  // fields other than the DAT slot
-  assign credit_field = init_pack ? advertised : ret_amount;
+  // Fields other than the DAT slot. In INIT the packer makes INIT frames
+  // only, so the kind follows the mode and the late replay hold stays out of
+  // the CRC.
+  assign credit_field = init_mode ? advertised : ret_amount;
   assign ctl_slot = (pick_ctl_type != CTL_NONE) ? pick_ctl_flit : '0;
 
   assign frame_rest = {
     3'b000,
-    init_pack ? KIND_INIT : KIND_SEQ,
+    init_mode ? KIND_INIT : KIND_SEQ,
     11'd0,
     credit_field,
     pick_ctl_type,

@@ -17,6 +17,20 @@ sdc = ["constraints/clb_func.sdc"]
 name = "shift"
 sdc = ["constraints/clb_shift.sdc"]
 
+# Scan ports carry no functional data, but they keep a budget in the functional mode
+# too: half the period of the clock that shifts each chain, as in the shift mode.
+[[timing.port]]
+name = ["scan_in[16]", "scan_out[16]"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # SRAM macros, with our own models of the LEF's pins
 [[macro]]
 name = "fakeram_256x128"
