@@ -74,7 +74,8 @@ DAT flits, ``CTL_DEPTH`` flits of each control channel). The bridge sends a
 flit to the mesh only against a credit that the mesh granted, and the mesh
 may grant up to 15 per channel.
 
-The bridge does not look inside flits. A control flit narrower than 128 bits
+Outside a core reset, while ``chi_tx<ch>_flitv`` is low,
+``chi_tx<ch>_flit`` holds the last flit sent on that channel. The bridge does not look inside flits. A control flit narrower than 128 bits
 is carried zero-extended in the frame and cut back to its width on the far
 die.
 

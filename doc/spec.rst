@@ -648,3 +648,43 @@ FAILED) to the registers.
 
 Clock gate enables (combinational, into ``clb``): ``tx_clock_en`` from the
 transmit units, ``rx_clock_en`` and ``queue_clock_en`` from the receive units.
+
+Model checking
+--------------
+
+The replay rules and the nak loop were model-checked in Murphi (rumur) before
+the RTL of ``clb_replay``, ``clb_tx_frame`` and ``clb_rx_check`` was written.
+``make model`` runs both models, checks that each fails with one of the rules
+as first written, and runs the reference model's own tests.
+
+``model/link.m`` holds two link ends with a sequence space of 4, a window of
+2, two INIT frames, credit fields of one bit, receive queues of two entries,
+one network, lossy and corrupting channels of two frames, replay on nak and on
+timeout, null and ack-only frames, the four link states and a reset of one
+end alone. It checks that flits arrive in order without loss or duplication,
+that credits stay within the limits, that a one-end reset ends in FAILED and
+never in silent corruption, and that the link progresses once the channels
+stop losing frames. It leaves out the 16-cycle null spacing (acks go whenever
+allowed), the register port and the CHI side, and the exact cycle timing,
+which is the pipeline model's job.
+
+``model/tx_pipeline.m`` holds the transmit pipeline from the arbiter pick to
+the edge-4 select, one rule per ``clk`` edge, with a sequence space of 16 and a
+window of 8. It checks that the single-port replay RAM is never read and
+written on one edge, that every frame sent is either the next new frame or a
+replay of exactly what was written for that sequence number, that replays
+read only outstanding frames, and that the window is never exceeded.
+
+The models changed these rules, which the sections above now state: an ack
+leaves in an ack-only frame while the window is full; an ack during a replay
+moves the replay read pointer past what it covers; a sequence gap owes an
+ack; an INIT frame acking none of our frames after our INIT frame 4 was
+acknowledged is fatal; in INIT the timer runs while the partner's
+advertisement is incomplete and replays the INIT frames from 0; replay reads
+wait for the pick and packer registers to empty; and the window counts picked
+frames. The scenarios behind them are written out by ``model/clb_ref.py`` as
+``tests/cases/link_*.txt``. The testbench does not replay these files. Its
+runs cover the near-full queue, the asymmetric link-up, the different limits,
+the corrupted ack on a quiet link and the full window (Inula-CLB
+verification). The partner reset on a quiet link and the stale INIT frame
+after link-up have no run of their own yet.

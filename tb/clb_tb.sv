@@ -156,6 +156,8 @@ module clb_tb;
   bit spend_held_on = 0;
   int reset_low = 0;
   int since_release = 0;
+  flit_t held_flit [4];
+  bit held_flit_known [4];
   longint spent_flits = 0;
 
   // running counts for windows
@@ -255,6 +257,14 @@ module clb_tb;
         fail("chi_tx*_flitv during rst_n");
       if (phy_tx_valid)
         fail("phy_tx_valid during rst_n");
+    end
+
+    // flit outputs hold the last flit while flitv is low
+    for (int n = 0; n < 4; n++) begin
+      if (checks_on && held_flit_known[n] && !sink_valid[n] && sink_flit[n] != held_flit[n])
+        fail($sformatf("chi_tx %s flit changed while flitv was low", net_name(n)));
+      held_flit[n] = sink_flit[n];
+      held_flit_known[n] = checks_on && rst_n;
     end
 
     // bridge to partner

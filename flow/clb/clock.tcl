@@ -1,8 +1,8 @@
 # Inula-CLB clock tree. The branch clock gates of the transmit, receive and queue paths
 # are in the RTL, near the roots, so the tree builder only balances below them.
 
-# The tree builder puts SRAM clock pins on a macro tree of their own, clocked well before the
-# flops. Take them off every net that also clocks flops, and hang them on the register tree after.
+# The tree builder puts SRAM clock pins on a macro tree of their own and delays the register
+# tree to match it. Take them off before the tree is built and hang them on it afterwards.
 set macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $macro_masters} {
@@ -13,15 +13,21 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             continue
         }
-        set net [$iterm getNet]
-        set flops [clock_net_flops $net]
-        if {[llength $flops]} {
-            lappend macro_clock_pins [list $iterm $flops]
-            $iterm disconnect
-        }
+        lappend macro_clock_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
     }
 }
-puts "clock: [llength $macro_clock_pins] SRAM clock pins taken off the register tree"
+puts "clock: [llength $macro_clock_pins] SRAM clock pins taken off their nets"
+
+# The branch gates of the RTL drive whole subtrees, so they get the strong gate cell
+set gate_master [[ord::get_db] findMaster $cts_branch_gate]
+foreach name {u_gate_tx.u_icg u_gate_rx.u_icg u_gate_queue.u_icg} {
+    set gate [[ord::get_db_block] findInst $name]
+    if {$gate eq "NULL"} {
+        error "no branch clock gate $name"
+    }
+    $gate swapMaster $gate_master
+}
 
 clock_tree_synthesis \
     -buf_list $cts_buffers \
@@ -32,21 +38,21 @@ clock_tree_synthesis \
     -balance_levels \
     -repair_clock_nets
 
-# Each SRAM clock pin joins the leaf net of the nearest flop that shared its clock net
+# Each SRAM clock pin joins the nearest leaf of the buffer tree grown from its own clock net,
+# so that no other gate comes between them. Long leaf wires are then buffered.
 foreach entry $macro_clock_pins {
-    lassign $entry iterm flops
+    lassign $entry iterm root
     set box [$iterm getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
-    set nearest ""
+    set nearest $root
     set best 1e30
-    foreach flop $flops {
-        lassign [[$flop getInst] getLocation] flop_x flop_y
-        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    foreach net [buffer_tree_leaves $root] {
+        lassign [[[net_driver $net] getInst] getLocation] x y
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
         if {$distance < $best} {
             set best $distance
-            set nearest $flop
+            set nearest $net
         }
     }
-    $iterm connect [$nearest getNet]
+    $iterm connect $nearest
 }
+repair_clock_nets

@@ -74,14 +74,20 @@ proc read_strict_sdc {file {mode ""}} {
     }
 }
 
-# Each mode named, timed at the slow and the fast corner
+# Each mode named, timed at the slow and the fast corner. The scenes come before the SDC,
+# so that its port budgets can measure the clock tree at both corners.
 proc read_constraints {modes} {
     foreach mode $modes {
-        read_strict_sdc $::constraint_files($mode) $mode
-    }
-    foreach mode $modes {
+        set_mode $mode
         define_scene ${mode}_ss -mode $mode -liberty [corner_libs SS]
         define_scene ${mode}_ff -mode $mode -liberty [corner_libs FF]
+
+        # The port-budget helper refuses a second referenced input delay on a port, keyed
+        # by port alone. Each mode holds its own delays, so its record starts empty per mode.
+        if {[info exists ::clock_arrival::referenced]} {
+            set ::clock_arrival::referenced {}
+        }
+        read_strict_sdc $::constraint_files($mode) $mode
     }
 }
 
