@@ -8,6 +8,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 SDC_FUNC    ?= constraints/$(DESIGN)_func.sdc
 SDC_SHIFT   ?= constraints/$(DESIGN)_shift.sdc
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+MACROS      ?= fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 
 .PHONY: all
 all: finish
@@ -94,7 +95,7 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	$(OPENROAD) -log $(BUILD)/6_final.log flow/lib/finish.tcl
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/lib/gds.py
-	$(FLOW_ENV) $(PYTHON_EXE) flow/lib/gds.py $(BUILD)
+	$(PYTHON_EXE) flow/lib/gds.py $(BUILD) $(DESIGN) $(MACROS)
 
 # Each mode's constraints on a stage database, in a session of their own
 $(BUILD)/%.func.ok: $(BUILD)/%.odb $(BUILD)/%.stamp flow/lib/check_constraints.tcl
@@ -150,7 +151,7 @@ bench:
 
 # Murphi models of the link and the transmit pipeline (outside CI, a few minutes each)
 model:
-	sh model/run.sh
+	bash model/run.sh
 
 # CI: function checks and mutants
 ci-function:

@@ -45,7 +45,7 @@ check() {
   local status=$?
   local took=$((SECONDS - start))
   local states
-  states=$(grep -A1 "State Space Explored" "$log" | tail -1 | sed 's/^[[:space:]]*//')
+  states=$(grep -m1 "states, .* rules fired" "$log" | sed "s/^[[:space:]]*//")
   if [ $status -eq 124 ]; then
     echo "FAIL $name: no result within $limit s"
     failures=$((failures + 1))

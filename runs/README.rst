@@ -15,5 +15,8 @@ place-1      see record     placement  +20.0    0        -16.0     not run    no
                                                          clocks)
 ============ ============== ========== ======== ======== ========= ========== ===== ============ ==============================
 
+Function runs (bench and mutants) are recorded in ``function_1.rst``, and
+the Murphi models in ``model_1.rst``.
+
 The layout pictures are ``clb_place.png`` and ``clb_place_small.png``. They are
 made by ``scripts/layout_picture.py`` from the placed database's DEF.

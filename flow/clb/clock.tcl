@@ -38,14 +38,27 @@ clock_tree_synthesis \
     -balance_levels \
     -repair_clock_nets
 
-# Each SRAM clock pin joins the nearest leaf of the buffer tree grown from its own clock net,
-# so that no other gate comes between them. Long leaf wires are then buffered.
+# Each SRAM gets a clock buffer beside its pins, fed from the nearest leaf of the buffer tree
+# grown from its own clock net, so that no other gate comes between them.
+set macro_buffer [[ord::get_db] findMaster $cts_macro_buffer]
+set groups {}
 foreach entry $macro_clock_pins {
     lassign $entry iterm root
-    set box [$iterm getBBox]
+    dict lappend groups [list [$iterm getInst] $root] $iterm
+}
+set leaves {}
+dict for {key pins} $groups {
+    set root [lindex $key 1]
+    if {![dict exists $leaves $root]} {
+        dict set leaves $root [buffer_tree_leaves $root]
+    }
+}
+dict for {key pins} $groups {
+    lassign $key inst root
+    set box [[lindex $pins 0] getBBox]
     set nearest $root
     set best 1e30
-    foreach net [buffer_tree_leaves $root] {
+    foreach net [dict get $leaves $root] {
         lassign [[[net_driver $net] getInst] getLocation] x y
         set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
         if {$distance < $best} {
@@ -53,6 +66,17 @@ foreach entry $macro_clock_pins {
             set nearest $net
         }
     }
-    $iterm connect $nearest
+    set name "clkbuf_macro_[llength [dict keys $groups]]_[lsearch [dict keys $groups] $key]"
+    set buffer [odb::dbInst_create [ord::get_db_block] $macro_buffer $name]
+    set net [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $nearest
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        $pin connect $net
+    }
+    set box [$inst getBBox]
+    $buffer setLocation [expr {[$inst getOrient] eq "R0" ? [$box xMin] - 2000 : [$box xMax] + 1000}] [$box yMin]
+    $buffer setPlacementStatus PLACED
 }
 repair_clock_nets

@@ -48,6 +48,7 @@ set scan_enable_leaf 32
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts_wire_layer M5
 set cts_branch_gate ICGx4_ASAP7_75t_R
+set cts_macro_buffer BUFx8_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 60
 

@@ -1,18 +1,13 @@
-"""Stream the final DEF to GDS with the kit's cell layouts, using KLayout.
-
-usage: python flow/lib/gds.py BUILD_DIR
-"""
+# Final GDS from the DEF and the kit's cell layouts: gds.py BUILD_DIR DESIGN MACRO...
 
 import os
 import sys
 
 import klayout.db as db
 
-build = sys.argv[1]
+build, design, *macros = sys.argv[1:]
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-design = "clb"
 vts = ["L", "R", "SL"]
-macros = ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64"]
 
 # The technology file names its LEFs relative to the DEF's folder, and a DEF read from
 # elsewhere then loses its vias with only a warning. Give every LEF by absolute path.

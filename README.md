@@ -43,7 +43,10 @@ through placement with scan flops stitched, with setup met at SS.
 Open: clock tree, routing, GDS, the whole sign-off run in both modes and the
 project's own post-route scripts (scan shift simulation, four-state reset
 check, skew and insertion, hold-buffer share, SLVT share, idle-to-full power).
-The design is not signed off. It holds about 28,000 cells against the
+Two mutants in the replay pointer's skip logic survive (`runs/function_1.rst`),
+and the four-state reset check cannot run in Icarus yet because of the
+concurrent assertions in four receive-side units. The design is not signed
+off. It holds about 28,000 cells against the
 estimate of 48,000, with `CTL_DEPTH` at the top of its range; nothing was
 added to reach the estimate.
 
