@@ -682,7 +682,12 @@ ack; an INIT frame acking none of our frames after our INIT frame 4 was
 acknowledged is fatal; in INIT the timer runs while the partner's
 advertisement is incomplete and replays the INIT frames from 0; replay reads
 wait for the pick and packer registers to empty; and the window counts picked
-frames. The scenarios behind them are written out by ``model/clb_ref.py`` as
+frames. The link model also showed that a side leaving DOWN after a reset
+alone can complete INIT from the partner's old INIT replays and take an old
+flit. Its fix, ignoring received frames for ``REPLAY_TIMEOUT`` cycles after
+leaving DOWN, passes in the model but is not yet in the RTL. Two of the rules
+above (a gap owes an ack, and the replay skipping acknowledged frames) changed
+no result in the models, and are kept because they cost little. The scenarios behind them are written out by ``model/clb_ref.py`` as
 ``tests/cases/link_*.txt``. The testbench does not replay these files. Its
 runs cover the near-full queue, the asymmetric link-up, the different limits,
 the corrupted ack on a quiet link and the full window (Inula-CLB
