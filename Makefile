@@ -94,7 +94,9 @@ $(BUILD)/6_final.stamp: $(BUILD)/5_3_eco.odb FORCE
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	$(OPENROAD) -log $(BUILD)/6_final.log flow/lib/finish.tcl
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/lib/gds.py
+$(BUILD)/6_gds.stamp: $(BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ $< flow/lib/gds.py -- $(MACROS)
+$(BUILD)/6_final.gds: $(BUILD)/6_gds.stamp
 	$(PYTHON_EXE) flow/lib/gds.py $(BUILD) $(DESIGN) $(MACROS)
 
 # Each mode's constraints on a stage database, in a session of their own

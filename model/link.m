@@ -11,6 +11,8 @@ const
   FLIT_IDS: 2;
   DISTURBANCES: 2;
   RESET_DISTURBANCES: 1;
+
+  -- Before a reset only end 0 sends flits. Both ways, the run takes far over five minutes.
   FLITS_BOTH_WAYS: false;
   LIMIT_0: 1;
   LIMIT_1: 2;
@@ -39,7 +41,6 @@ type
   Fault: enum { NO_FAULT, CLEAN_RESET, DIRTY_RESET };
 
   Frame: record
-    bad: boolean;
     kind: Kind;
     seq: Seq;
     has_flit: boolean;
@@ -87,11 +88,12 @@ type
 
     send_id: 0..FLIT_IDS-1;
     take_id: 0..FLIT_IDS-1;
-
   end;
 
 var
   side: array [EndId] of EndState;
+
+  -- channel[r] carries the frames that end r sends
   channel: array [EndId] of ChannelState;
   disturbances: 0..DISTURBANCES;
   fault: Fault;
@@ -271,7 +273,6 @@ end;
 -- live header and ack payment
 procedure Send(r: EndId; var f: Frame);
 begin
-  f.bad := false;
   f.ack := Dist(side[r].expected_seq, 1);
   f.nak := side[r].nak_owed;
   Push(r, f);
@@ -355,7 +356,6 @@ end;
 
 procedure Receive(r: EndId; f: Frame);
 var wrote: boolean;
-    value: FlitValue;
 begin
   alias s: side[r] do
     if !Live(r) then return; endif;
@@ -367,7 +367,7 @@ begin
     endif;
 
     -- An INIT frame that acks none of our frames, after the partner has acked
-    -- our INIT frame 4, comes from a reset partner. Its ack is not taken.
+    -- our last INIT frame, comes from a reset partner. Its ack is not taken.
     if FIX_INIT_ACK_CHECK & f.kind = INIT_FRAME & s.advert_done & s.init_acked & f.ack = SEQS - 1 then
       Fail(r, 3);
       return;

@@ -1,7 +1,5 @@
 #!/bin/bash
-# Protocol model checks: both rumur models, the reference model and its test inputs.
-# Usage: model/run.sh [--full]
-#   --full  checks the link model with two disturbances left after a reset (about 10 minutes)
+# Protocol model checks. With --full the link model keeps two disturbances after a reset (about 11 minutes).
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -40,17 +38,15 @@ check() {
     failures=$((failures + 1))
     return
   fi
-  local start=$SECONDS
   timeout "$limit" "$build/$name" > "$log" 2>&1
   local status=$?
-  local took=$((SECONDS - start))
   local states
   states=$(grep -m1 "states, .* rules fired" "$log" | sed "s/^[[:space:]]*//")
   if [ $status -eq 124 ]; then
     echo "FAIL $name: no result within $limit s"
     failures=$((failures + 1))
   elif [ "$expect" = pass ] && [ $status -eq 0 ] && grep -q "No error found" "$log"; then
-    echo "pass $name: $states ($took s)"
+    echo "pass $name: $states"
   elif [ "$expect" = fail ] && [ $status -ne 0 ] && grep -q "error(s) found\|violated" "$log"; then
     echo "pass $name: fails as it must ($(grep -m1 'failed\|violated' "$log" | sed 's/^[[:space:]]*//'))"
   else

@@ -7,6 +7,13 @@ read_constraints func
 set_wire_parasitics
 set_dont_use $kit_dont_use
 
+# One tie cell a load, instead of the single one of synthesis
+foreach tie [list $kit_tie_high $kit_tie_low] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
 # Port buffers. Inputs under case analysis, clocks and unread scan inputs are left out here.
 buffer_ports -inputs -outputs -buffer_cell [lindex $kit_buffer 0]
 
