@@ -38,6 +38,14 @@ utilization              45.6% (target 46%)
 Vt shares at placement   LVT 41.5%, RVT 53.4%, SLVT 5.1%
 ======================== =================================
 
+At this size the staging macros (28 um) and the replay macros (84 um) leave
+only an 11.7 um south band in the transmit half, and rows under 14 um get no
+taps. The floorplan script therefore puts the replay row flush with the south
+edge, and the PHY-side transmit logic goes into the columns between the
+replay pairs. The receive-queue pair next to the seam is moved west to keep a
+14 um channel from the staging pair. At the planned size the script returns
+to the planned south band by itself.
+
 Timing
 ------
 
@@ -62,6 +70,11 @@ after the clock tree, with the SRAM clock pins hung on the register tree.
 Not yet run
 -----------
 
-Clock tree, routing, GDS and the whole sign-off were not run on this
-database, so insertion delay, skew, hold-buffer share, IR drop and power have
-no figure yet.
+A first clock-tree trial on this database stopped in hold repair (RSZ-0060,
+the hold-buffer cap). At SS the clock latency ran from 370 to 586 ps and the
+skew from 216 to 395 ps, against 350 and 80 ps, and about 5,300 endpoints
+missed hold at FF (2,335 scan inputs, 1,611 macro pins, 1,393 others). The
+gated branches are deep (branch gate, synthesis gate, then the tree), and the
+tree builder balances them with chains of delay buffers. Routing, GDS and the
+whole sign-off were not run, so insertion delay, skew, hold-buffer share, IR
+drop and power have no signed figure yet.
