@@ -17,8 +17,8 @@ Murphi models
 
 The default run gives the link model one disturbance (a loss or corruption)
 after a one-end reset. ``model/run.sh --full`` gives it two and takes about ten
-minutes. Its liveness proof had not finished when the RTL of the replay,
-frame and receive-check units was started, and it was not run to the end
-here. The rule changes the models called for are listed in the
+minutes. It passed once (21,800,754 states in 638 s), after the RTL of the
+replay, frame and receive-check units had been started from the rules found
+until then. The rule changes the models called for are listed in the
 specification's model-checking section and in the review table (O1, O3 to
 O6).
