@@ -97,7 +97,8 @@ PHY
 The bridge sends at most one frame per cycle, with ``phy_tx_valid`` high. It
 takes a frame in every cycle in which ``phy_rx_valid`` is high. The PHY must
 deliver frames in order, and may corrupt or lose them. ``phy_rx_valid`` is
-ignored while the link is DOWN or FAILED.
+ignored while the link is DOWN or FAILED, and for ``REPLAY_TIMEOUT`` cycles
+after the link leaves DOWN (Inula-CLB specification, link states).
 
 Register port
 ~~~~~~~~~~~~~

@@ -132,6 +132,23 @@ handshake are done: the partner's advertisement is complete (its INIT frame 4
 was accepted) and our own INIT frame 4 has been acknowledged. The two events
 can come in either order and on different cycles.
 
+For ``REPLAY_TIMEOUT`` cycles after leaving DOWN, the bridge ignores received
+frames exactly as it does in DOWN. A frame in this window is not checked,
+counted, acknowledged or nakked, and its ack, nak and credit fields are not
+taken. If the edge that enters INIT is edge 0, frames sampled at the PHY
+receive port on edges 1 to ``REPLAY_TIMEOUT`` are ignored, and the first frame
+judged is the one sampled on edge ``REPLAY_TIMEOUT`` + 1. Our own INIT frames
+go out from the start of the window as usual. We need the window because a
+side that was reset alone can still find the partner's replays of its old
+INIT frames on the wire. It would complete INIT from them, and then take a
+flit that the partner sent before the reset. The partner's acks of our INIT
+frames are lost in the window too, so a link-up normally costs at least one
+replay timeout in INIT and one replay of our INIT frames, and both are counted
+in ``TIMEOUTS`` and ``REPLAYS``. The window is counted against the live
+``REPLAY_TIMEOUT``. If a new value *N* is stored on edge *W* of the window,
+the last frame ignored is the one sampled on edge max(*N*, *W* + 2). A value
+stored on edge ``REPLAY_TIMEOUT`` - 1 or later no longer changes the window.
+
 These events are fatal in INIT or RUN and move the link to FAILED:
 
 ==== ==========================================================================
@@ -188,7 +205,7 @@ Receive rules
 ~~~~~~~~~~~~~
 
 ``clb_rx_check`` judges every frame that arrives with ``phy_rx_valid`` high in
-INIT or RUN. In order:
+INIT or RUN, apart from the window after DOWN (see Link states). In order:
 
 1. A frame with a bad CRC, or with the reserved kind 0, is dropped and counted
    in ``CRC_ERRORS``. If no nak is outstanding, a nak is sent and a nak is
@@ -253,9 +270,37 @@ INIT frames from sequence number 0, so a partner that comes up late, or that
 lost our frames while it was down, still gets our advertisement. Entering RUN
 ends an INIT replay.
 
-New frames wait while a replay runs. New INIT or sequenced frames also wait
-while 256 frames are outstanding, counting the frames already picked and
-packed in the pipeline.
+New frames wait while a replay runs, and new sequenced frames wait while the
+window is nearly full (see Transmit timing below).
+
+Transmit timing
+~~~~~~~~~~~~~~~
+
+Three choices in the transmit units shift the rules above by a cycle or two,
+to keep the long paths short. They follow the receive edges of the Receive
+path table and the transmit edges of the Transmit path table.
+
+======================= ===========================================================
+choice                  exact behaviour
+======================= ===========================================================
+ack and nak judged one  The ack and nak fields reach ``clb_replay`` at receive edge
+cycle late              4 and are registered there at edge 5 before they are
+                        judged. ``acked_seq``, the replay pointer, a replay start,
+                        the timer restart and fatal event 4 take effect at edge 6.
+                        A nak stops the arbiter and packer already in the cycle
+                        after edge 4.
+new picks stop at 254   A pick or a sequenced null frame registered on edge *k*
+outstanding             needs at most 253 frames outstanding after edge *k* - 2.
+                        Outstanding frames are those packed at transmit edge 3
+                        and not yet acknowledged. The picks already in flight
+                        then fill the window to at most 256. INIT frames do not
+                        wait for the window.
+credit returns lag one  The packer takes credit returns from a register that holds
+cycle                   the receive queue's count less the returns already taken.
+                        An entry freed by a queue read at edge *e* is first
+                        carried by a frame packed at edge *e* + 2, and a sequenced
+                        null frame is due for it from the same cycle.
+======================= ===========================================================
 
 Null frames
 ~~~~~~~~~~~
@@ -436,6 +481,8 @@ at least that many entries to run at one flit per cycle, so ``CTL_DEPTH`` is
 
 Replay timeout: ``REPLAY_TIMEOUT`` (default 1024 cycles) must exceed the round
 trip above plus the 16-cycle null spacing. Values below 64 are taken as 64.
+The receive window after DOWN uses the same value, because the partner's frames
+that it must outlast were sent at most one round trip earlier.
 
 Clocks, resets, gating and scan
 -------------------------------
@@ -578,6 +625,8 @@ signal                                   width meaning
 ``limit_req``, ``_snp``, ``_rsp``,       8     CREDIT_LIMIT per network, latched at
 ``_dat``                                       ``init_start``
 ``replay_timeout``                       16    REPLAY_TIMEOUT, live
+``rx_drain``                             1     level: received frames are ignored, the
+                                               window after DOWN
 ``fail_limit``                           4     FAIL_LIMIT, live
 ======================================== ===== ==============================================
 
@@ -684,8 +733,10 @@ advertisement is incomplete and replays the INIT frames from 0; replay reads
 wait for the pick and packer registers to empty; and the window counts picked
 frames. The link model also showed that a side leaving DOWN after a reset
 alone can complete INIT from the partner's old INIT replays and take an old
-flit. Its fix, ignoring received frames for ``REPLAY_TIMEOUT`` cycles after
-leaving DOWN, passes in the model but is not yet in the RTL. Two of the rules
+flit, which led to the receive window after DOWN. The model drops every frame
+in flight towards a side when it leaves DOWN, and the RTL ignores received
+frames for ``REPLAY_TIMEOUT`` cycles instead, which covers the same frames
+because ``REPLAY_TIMEOUT`` must exceed a round trip. Two of the rules
 above (a gap owes an ack, and the replay skipping acknowledged frames) changed
 no result in the models, and are kept because they cost little. The scenarios behind them are written out by ``model/clb_ref.py`` as
 ``tests/cases/link_*.txt``. The testbench does not replay these files. Its

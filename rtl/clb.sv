@@ -134,6 +134,7 @@ module clb
   logic [7:0]  credit_limit_rsp;
   logic [7:0]  credit_limit_dat;
   logic [2:0]  fail_cause;
+  logic        rx_drain;
 
   // Receive check to the transmit side
   logic [8:0] rx_ack_seq;
@@ -257,13 +258,15 @@ module clb
     .credit_limit_snp  (credit_limit_snp),
     .credit_limit_rsp  (credit_limit_rsp),
     .credit_limit_dat  (credit_limit_dat),
+    .replay_timeout    (replay_timeout),
     .link_state        (link_state),
     .init_start        (init_start),
     .limit_req         (limit_req),
     .limit_snp         (limit_snp),
     .limit_rsp         (limit_rsp),
     .limit_dat         (limit_dat),
-    .fail_cause        (fail_cause)
+    .fail_cause        (fail_cause),
+    .rx_drain          (rx_drain)
   );
 
   // Transmit path
@@ -291,7 +294,6 @@ module clb
   logic [FRAME_WIDTH-1:0]      pack_frame;
   logic [SEQ_WIDTH-1:0]        next_seq;
   logic                        null_pack;
-  logic                        ingress_clock_en;
   logic                        stage_clock_en;
   logic                        arb_clock_en;
   logic                        pack_clock_en;
@@ -302,7 +304,6 @@ module clb
     .CTL_DEPTH (CTL_DEPTH)
   ) u_chi_ingress (
     .clk             (clk),
-    .clk_tx          (clk_tx),
     .core_rst_n      (core_rst_n),
     .link_state      (link_state),
     .chi_rxreq_flitv (chi_rxreq_flitv),
@@ -325,8 +326,7 @@ module clb
     .in_ctl_flit     (in_ctl_flit),
     .in_dat_write    (in_dat_write),
     .in_dat_flit     (in_dat_flit),
-    .tx_lost_add     (tx_lost_add),
-    .clock_en        (ingress_clock_en)
+    .tx_lost_add     (tx_lost_add)
   );
 
   clb_tx_stage #(
@@ -469,7 +469,7 @@ module clb
     .clock_en        (frame_clock_en)
   );
 
-  assign tx_clock_en = ingress_clock_en || stage_clock_en || arb_clock_en || pack_clock_en || replay_clock_en || frame_clock_en;
+  assign tx_clock_en = stage_clock_en || arb_clock_en || pack_clock_en || replay_clock_en || frame_clock_en;
 
   // Receive path
   logic         read_req;
@@ -492,6 +492,7 @@ module clb
     .clk_rx            (clk_rx),
     .core_rst_n        (core_rst_n),
     .link_state        (link_state),
+    .rx_drain          (rx_drain),
     .phy_rx_valid      (phy_rx_valid),
     .phy_rx_data       (phy_rx_data),
     .rxq_write         (rxq_write),

@@ -73,8 +73,11 @@ module clb_chi_egress
       end
     end
 
+    // Icarus, which runs the four-state reset simulation, has no concurrent assertions
+`ifndef __ICARUS__
     // The mesh grants at most 15 credits per channel
     assert property (@(posedge clk) disable iff (!core_rst_n) !(credits == 4'd15 && credit_grant[n] && !read[n]));
+`endif
   end
 
   assign read_req = read[REQ];

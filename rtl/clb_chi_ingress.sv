@@ -11,7 +11,6 @@ module clb_chi_ingress
   localparam int COUNT_WIDTH = $clog2(CTL_DEPTH + 1)
 ) (
   input  logic                             clk,
-  input  logic                             clk_tx,
   input  logic                             core_rst_n,
   input  logic [1:0]                       link_state,
 
@@ -38,8 +37,7 @@ module clb_chi_ingress
   output logic                             in_dat_write,
   output logic [DAT_WIDTH-1:0]             in_dat_flit,
 
-  output logic [7:0]                       tx_lost_add,
-  output logic                             clock_en
+  output logic [7:0]                       tx_lost_add
 );
 
   // channel order: REQ, SNP, RSP, DAT
@@ -117,26 +115,27 @@ module clb_chi_ingress
   assign chi_rxrsp_lcrdv = grant[2];
   assign chi_rxdat_lcrdv = grant[3];
 
-  // input registers
-  always_ff @(posedge clk_tx) begin
+  // Input registers, on the free clock with their own enables. A branch gate opened by a
+  // flit valid would have to see it before the clock reaches the root of the tree.
+  always_ff @(posedge clk) begin
     if (chi_rxreq_flitv) begin
       req_flit <= chi_rxreq_flit;
     end
   end
 
-  always_ff @(posedge clk_tx) begin
+  always_ff @(posedge clk) begin
     if (chi_rxsnp_flitv) begin
       snp_flit <= chi_rxsnp_flit;
     end
   end
 
-  always_ff @(posedge clk_tx) begin
+  always_ff @(posedge clk) begin
     if (chi_rxrsp_flitv) begin
       rsp_flit <= chi_rxrsp_flit;
     end
   end
 
-  always_ff @(posedge clk_tx) begin
+  always_ff @(posedge clk) begin
     if (chi_rxdat_flitv) begin
       dat_flit <= chi_rxdat_flit;
     end
@@ -165,6 +164,5 @@ module clb_chi_ingress
     end
   end
 
-  assign clock_en = |flitv;
 
 endmodule

@@ -1,34 +1,37 @@
 // Link state machine. The link leaves DOWN when it is enabled and the PHY is trained, runs once
 // both halves of the INIT handshake are done, and stays in FAILED after the first fatal event
-// until a core reset. The credit limits are latched on the way into INIT.
+// until a core reset. The credit limits are latched on the way into INIT, and received frames
+// are ignored for REPLAY_TIMEOUT cycles after it, until the partner's old frames have drained.
 module clb_link_ctrl
   import clb_pkg::*;
 (
-  input  logic       clk,
-  input  logic       core_rst_n,
+  input  logic        clk,
+  input  logic        core_rst_n,
 
-  input  logic       link_enable,
-  input  logic       phy_link_up,
-  input  logic       rx_init_done,
-  input  logic       tx_init_acked,
+  input  logic        link_enable,
+  input  logic        phy_link_up,
+  input  logic        rx_init_done,
+  input  logic        tx_init_acked,
 
-  input  logic       rx_fatal_init,
-  input  logic       tx_fatal_window,
-  input  logic       tx_fatal_timeouts,
-  input  logic       rx_fatal_sequence,
+  input  logic        rx_fatal_init,
+  input  logic        tx_fatal_window,
+  input  logic        tx_fatal_timeouts,
+  input  logic        rx_fatal_sequence,
 
-  input  logic [7:0] credit_limit_req,
-  input  logic [7:0] credit_limit_snp,
-  input  logic [7:0] credit_limit_rsp,
-  input  logic [7:0] credit_limit_dat,
+  input  logic [7:0]  credit_limit_req,
+  input  logic [7:0]  credit_limit_snp,
+  input  logic [7:0]  credit_limit_rsp,
+  input  logic [7:0]  credit_limit_dat,
+  input  logic [15:0] replay_timeout,
 
-  output logic [1:0] link_state,
-  output logic       init_start,
-  output logic [7:0] limit_req,
-  output logic [7:0] limit_snp,
-  output logic [7:0] limit_rsp,
-  output logic [7:0] limit_dat,
-  output logic [2:0] fail_cause
+  output logic [1:0]  link_state,
+  output logic        init_start,
+  output logic [7:0]  limit_req,
+  output logic [7:0]  limit_snp,
+  output logic [7:0]  limit_rsp,
+  output logic [7:0]  limit_dat,
+  output logic [2:0]  fail_cause,
+  output logic        rx_drain
 );
 
   logic live;
@@ -92,11 +95,40 @@ module clb_link_ctrl
     end
   end
 
+  // Receive drain after DOWN. A side reset alone would otherwise complete INIT from the
+  // partner's old INIT replays still on the wire, and then take a flit sent before the reset.
+  // The count starts at 2 to make up for the registered compare and drain_last, so rx_drain
+  // falls exactly REPLAY_TIMEOUT cycles after the edge that enters INIT.
+  logic [15:0] drain_count;
+  logic        drain_last;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      rx_drain <= 1'b0;
+      drain_count <= 16'd0;
+      drain_last <= 1'b0;
+    end else if (enter_init) begin
+      rx_drain <= 1'b1;
+      drain_count <= 16'd2;
+      drain_last <= 1'b0;
+    end else if (rx_drain) begin
+      rx_drain <= !drain_last;
+      drain_count <= drain_count + 16'd1;
+      drain_last <= drain_count >= replay_timeout;
+    end
+  end
+
+  // Icarus, which runs the four-state reset simulation, has no concurrent assertions
+`ifndef __ICARUS__
   // FAILED is left only through a core reset
   property failed_holds;
     @(posedge clk) disable iff (!core_rst_n) link_state == LINK_FAILED |=> link_state == LINK_FAILED;
   endproperty
 
   assert property (failed_holds);
+
+  // The drain starts only on the way out of DOWN
+  assert property (@(posedge clk) disable iff (!core_rst_n) $rose(rx_drain) |-> $past(enter_init));
+`endif
 
 endmodule

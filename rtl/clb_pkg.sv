@@ -90,10 +90,7 @@ package clb_pkg;
     return state;
   endfunction
 
-  typedef logic [CRC_WIDTH-1:0][KEPT_WIDTH-1:0] crc_matrix_t;
-
   localparam logic [CRC_WIDTH*KEPT_WIDTH-1:0] CRC_ROWS = crc16_matrix();
-  localparam crc_matrix_t CRC_MATRIX = CRC_ROWS;
   localparam logic [15:0] CRC_SEED_TERM = crc16_seed_term();
 
   // Linear part only (zero seed), one flat XOR tree per CRC bit

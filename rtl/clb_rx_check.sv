@@ -9,6 +9,7 @@ module clb_rx_check
   input  logic                    clk_rx,
   input  logic                    core_rst_n,
   input  logic [1:0]              link_state,
+  input  logic                    rx_drain,
 
   input  logic                    phy_rx_valid,
   input  logic [FRAME_WIDTH-1:0]  phy_rx_data,
@@ -60,7 +61,8 @@ module clb_rx_check
   logic                   valid1;
   logic [FRAME_WIDTH-1:0] frame1;
 
-  assign take_frame = phy_rx_valid && live;
+  // Frames arriving in the drain after DOWN are ignored whole, acks and bad CRCs included
+  assign take_frame = phy_rx_valid && live && !rx_drain;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -70,7 +72,9 @@ module clb_rx_check
     end
   end
 
-  always_ff @(posedge clk_rx) begin
+  // The first register is on the free clock with its own enable, so that the receive gate
+  // opens on valid1 and never waits for the PHY's valid
+  always_ff @(posedge clk) begin
     if (take_frame) begin
       frame1 <= phy_rx_data;
     end
@@ -78,15 +82,15 @@ module clb_rx_check
 
   // Edge 2: CRC partial sums and header decode
   logic [1:0] kind1;
-  logic [15:0] partial [GROUPS];
-  logic [15:0] partial1 [GROUPS];
+  logic [GROUPS-1:0][15:0] partial;
+  logic [GROUPS-1:0][15:0] partial1;
 
   assign kind1 = frame1[KIND_LSB +: 2];
 
   // The seed term and the received CRC fold into the lowest group, so a good frame sums to zero
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     for (genvar j = 0; j < CRC_WIDTH; j++) begin : g_bit
-      localparam logic [GROUP_WIDTH-1:0] MASK = CRC_MATRIX[j][GROUP_WIDTH*g +: GROUP_WIDTH];
+      localparam logic [GROUP_WIDTH-1:0] MASK = CRC_ROWS[j*KEPT_WIDTH + GROUP_WIDTH*g +: GROUP_WIDTH];
       if (g == 0) begin : g_fold
         assign partial1[g][j] = ^(frame1[GROUP_WIDTH*g +: GROUP_WIDTH] & MASK) ^ CRC_SEED_TERM[j] ^ frame1[CRC_LSB + j];
       end else begin : g_plain
@@ -295,12 +299,15 @@ module clb_rx_check
     end
   end
 
-  assign rx_clock_en = take_frame || valid1 || valid2 || take_ack3 || accept3;
+  assign rx_clock_en = valid1 || valid2 || take_ack3 || accept3;
 
+  // Icarus, which runs the four-state reset simulation, has no concurrent assertions
+`ifndef __ICARUS__
   // Checks
   assert property (@(posedge clk) disable iff (!core_rst_n) rxq_accept |-> $past(rxq_write));
   assert property (@(posedge clk) disable iff (!core_rst_n) !(accept && nak_due));
   assert property (@(posedge clk) disable iff (!core_rst_n) accept3 |-> take_ack3);
   assert property (@(posedge clk) disable iff (!core_rst_n) last_seq + 9'd1 == expected_seq);
+`endif
 
 endmodule

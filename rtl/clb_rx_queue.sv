@@ -141,11 +141,14 @@ module clb_rx_queue
       end
     end
 
+    // Icarus, which runs the four-state reset simulation, has no concurrent assertions
+`ifndef __ICARUS__
     // The far die holds a credit for every flit it sends, so an accepted slot always had room
     assert property (@(posedge clk) disable iff (!core_rst_n) !(blocked && rxq_accept));
     assert property (@(posedge clk) disable iff (!core_rst_n) read[n] |-> not_empty[n] && !failed);
     assert property (@(posedge clk) disable iff (!core_rst_n) {3'd0, take[n]} <= ret_count[n]);
     assert property (@(posedge clk) disable iff (!core_rst_n) occupancy[n] <= 8'd128);
+`endif
   end
 
   assign not_empty_req = not_empty[REQ];
