@@ -55,7 +55,7 @@ $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.stamp
 	$(OPENROAD) -log $(BUILD)/3_1_global_place.log flow/lib/global_place.tcl
 
 $(BUILD)/3_2_scan.stamp: $(BUILD)/3_1_global_place.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/scan.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/scan.tcl flow/$(DESIGN)/clock_leaves.tcl
 $(BUILD)/3_2_scan.odb: $(BUILD)/3_2_scan.stamp
 	$(OPENROAD) -log $(BUILD)/3_2_scan.log flow/lib/scan.tcl
 
@@ -169,3 +169,6 @@ ci-flow: place
 # The whole sign-off on a rebuilt design
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG)
+
+# Project checks that sign-off does not make, one file each
+include $(sort $(wildcard mk/*.mk))

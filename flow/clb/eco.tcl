@@ -9,12 +9,22 @@ read_constraints {func shift}
 set_wire_parasitics
 set_dont_use $kit_dont_use
 
+# Parasitics extracted from the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out/5_2_route.spef
+read_spef $out/5_2_route.spef
+report_stage 5_2_route
+
 eco_begin
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10 -verbose
+unset_dont_use $kit_hold_cells
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -verbose
+set_dont_use $kit_hold_cells
 eco_end
 
-estimate_parasitics -global_routing
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out/5_3_eco.spef
+read_spef $out/5_3_eco.spef
 report_stage 5_3_eco
 save_stage 5_3_eco

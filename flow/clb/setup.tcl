@@ -47,11 +47,18 @@ set scan_enable_leaf 32
 # clock tree
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts_wire_layer M5
-set cts_branch_gate ICGx4_ASAP7_75t_R
-set cts_macro_buffer BUFx8_ASAP7_75t_L
-set cts_cluster_size 20
-set cts_cluster_diameter 60
+set cts_branch_gate ICGx5_ASAP7_75t_L
+set cts_macro_buffer BUFx12f_ASAP7_75t_L
+set cts_leaf_gate ICGx5_ASAP7_75t_L
+set cts_port_buffer BUFx12f_ASAP7_75t_L
+set cts_leaf_buffer BUFx6f_ASAP7_75t_L
+set cts_leaf_sinks 16
+set cts_delay_buffer BUFx4f_ASAP7_75t_L
+set cts_delay_buffer_ps 20
+set cts_cluster_size 12
+set cts_cluster_diameter 40
 
 # timing repair
 set setup_margin_ps 20
-set hold_margin_ps 15
+set hold_margin_ps 10
+set hold_buffer_percent 25

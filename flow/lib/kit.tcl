@@ -40,6 +40,9 @@ proc kit_macro_views {masters} {
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 set kit_synth_dont_use [concat $kit_dont_use {SDF* ICG*}]
 
+# The xp pattern above also bars the hold buffers, which hold repair alone may use
+set kit_hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 set kit_tie_high {TIEHIx1_ASAP7_75t_L H}
 set kit_tie_low {TIELOx1_ASAP7_75t_L L}
 set kit_buffer {BUFx2_ASAP7_75t_L A Y}

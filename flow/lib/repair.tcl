@@ -4,7 +4,9 @@ proc repair_block {stage} {
     estimate_parasitics $::parasitics_source
     repair_design
     repair_timing -setup -setup_margin $::setup_margin_ps -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin $::hold_margin_ps -max_buffer_percent 10 -verbose
+    unset_dont_use $::kit_hold_cells
+    repair_timing -hold -hold_margin $::hold_margin_ps -max_buffer_percent $::hold_buffer_percent -verbose
+    set_dont_use $::kit_hold_cells
     detailed_placement
     check_placement -verbose
     global_connect

@@ -112,6 +112,9 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped"
 
+# Clock leaves, so that the chains can follow them
+source $::env(BLOCK_DIR)/clock_leaves.tcl
+
 # Every clock gate takes scan_en on its test enable
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -195,16 +198,6 @@ foreach inst [$block getInsts] {
     dict lappend domains $source [list $inst $x $y]
 }
 
-# Order for one chain: along the upper half of its band eastward, then back westward
-# along the lower half, so that both ends are near the scan ports on the west edge.
-proc serpentine {flops} {
-    set by_y [lsort -integer -index 2 $flops]
-    set half [expr {[llength $by_y] / 2}]
-    set lower [lsort -integer -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
-    set upper [lsort -integer -index 1 [lrange $by_y $half end]]
-    return [concat $upper $lower]
-}
-
 # No chain may end on a synchronizer's first stage: move the last other flop to the end.
 proc settle_tail {chain} {
     for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
@@ -223,15 +216,59 @@ proc settle_tail {chain} {
     error "every flop of a chain is a synchronizer's first stage"
 }
 
-set core_flops [lsort -integer -index 2 [dict get $domains clk]]
-set core_chains [expr {$scan_chain_count - 1}]
-set chains {}
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * [llength $core_flops] / $core_chains}]
-    set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
-    lappend chains [settle_tail [serpentine [lrange $core_flops $first $last]]]
+# Chains are stitched leaf by leaf. The leaves are sorted into bands by height, one band a
+# chain, and each band is walked eastward along its upper half and back westward along its
+# lower half, so that both ends are near the scan ports on the west edge. The flops of a leaf
+# stay together, so that neighbours in a chain share a clock leaf and see no skew.
+proc leaf_chains {flops bands} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [[[[lindex $flop 0] findITerm CLK] getNet] getName] $flop
+    }
+    set leaves {}
+    dict for {name members} $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]] / [llength $members]}]
+        lappend leaves [list $members $x $y]
+    }
+    set leaves [lsort -integer -index 2 $leaves]
+    set total [llength $flops]
+    set chains {}
+    set band {}
+    set count 0
+    foreach leaf $leaves {
+        lappend band $leaf
+        incr count [llength [lindex $leaf 0]]
+        if {[llength $chains] < $bands - 1 && $count >= ([llength $chains] + 1) * $total / $bands} {
+            lappend chains [walk_leaves $band]
+            set band {}
+        }
+    }
+    lappend chains [walk_leaves $band]
+    if {[llength $chains] != $bands} {
+        error "leaves fill [llength $chains] chains, not $bands"
+    }
+    return $chains
 }
-set chains [linsert $chains $scan_reg_clk_chain [settle_tail [serpentine [dict get $domains reg_clk]]]]
+
+proc walk_leaves {leaves} {
+    set by_y [lsort -integer -index 2 $leaves]
+    set half [expr {[llength $by_y] / 2}]
+    set order {}
+    foreach leaf [lsort -integer -index 1 [lrange $by_y $half end]] {
+        lappend order {*}[lsort -integer -index 1 [lindex $leaf 0]]
+    }
+    foreach leaf [lsort -integer -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]] {
+        lappend order {*}[lsort -integer -decreasing -index 1 [lindex $leaf 0]]
+    }
+    return $order
+}
+
+set chains {}
+foreach chain [leaf_chains [dict get $domains clk] [expr {$scan_chain_count - 1}]] {
+    lappend chains [settle_tail $chain]
+}
+set chains [linsert $chains $scan_reg_clk_chain [settle_tail [lindex [leaf_chains [dict get $domains reg_clk] 1] 0]]]
 
 # A buffer at a port, placed beside its pin
 set buffer_master [$db findMaster [lindex $kit_buffer 0]]
