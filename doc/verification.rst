@@ -80,6 +80,10 @@ sequence and replay                          new frames numbered in order from 0
                                              every sequenced frame carrying a flit or a credit,
                                              every replay equal to its first transmission in
                                              the kept fields, never more than 256 outstanding
+acknowledged frames                          no sequenced frame replayed 12 cycles or more after
+                                             an ack covering it was driven on ``phy_rx_data``;
+                                             a replay that starts, restarts or skips ahead
+                                             begins at the oldest unacknowledged frame
 null frames                                  ack-only and sequenced null frames (without a nak)
                                              at least 16 cycles after the previous frame
 flit order, mesh to partner                  every flit leaves on ``phy_tx_data`` in order per
@@ -93,6 +97,8 @@ far credits                                  the partner's queue never holds mor
 CHI credits                                  at most 15 ``chi_rx*_lcrdv`` credits outstanding,
                                              none while the link cannot be in RUN, no
                                              ``chi_tx*_flitv`` without a mesh credit
+CHI flit outputs                             ``chi_tx*_flit`` unchanged while its ``flitv`` is
+                                             low, outside ``rst_n``
 resets                                       no credit, flit or frame from 8 cycles into
                                              ``rst_n``; ``reg_ack`` low while ``rst_n`` is low
 register port                                ``reg_ack`` rises only for a waiting request,
@@ -104,7 +110,14 @@ partner link state                           the partner never meets a fatal eve
 
 A shadow copy of the receive rules follows the frames delivered to the
 bridge from the moment it enters INIT, and the runs compare ``CRC_ERRORS`` and
-``SEQ_ERRORS`` against it exactly.
+``SEQ_ERRORS`` against it exactly. Wherever they do, the bridge must also
+have sent no more naks than the shadow counted error episodes. The shadow
+does not model the window after DOWN, in which the bridge ignores every
+received frame for ``REPLAY_TIMEOUT`` cycles. Link-up can therefore cost the bridge an INIT replay, and a sequence
+gap when the window ends in the middle of the partner's INIT replay. Every
+link-up clears ``CRC_ERRORS``, ``SEQ_ERRORS``, ``REPLAYS`` and ``TIMEOUTS``,
+and the shadow's counts, once the link is in RUN, and the runs count from
+there.
 
 Runs
 ----
@@ -138,13 +151,13 @@ The runs and their plusargs are those of the ``bench`` entry in
      - link errors
    * - replay
      - ``+test=replay +seed=4``
-     - The partner freezes its ack for 650 cycles, then 1500 cycles of 1% corruption and 1% loss each way.
-     - The bridge reaches exactly 256 outstanding frames and stalls, times out and replays once, and recovers. Shadow counts, two sequence wraps.
-     - full replay buffer, recovery
+     - The partner freezes its ack for 650 cycles. Then it freezes its ack again, takes about 120 frames (up to M) and loses the rest, and sends its ack of M once our timeout replay has resent 20 frames. Then the partner falls silent for 90 cycles, with our ``REPLAY_TIMEOUT`` at 64, while new frames are still being picked. Then 1500 cycles of 1% corruption and 1% loss each way.
+     - The bridge reaches exactly 256 outstanding frames and stalls, times out and replays once, and recovers. The ack of M cuts the replay short, and at most 60 frames are resent beyond those after M. Everything after M reaches the partner, and ``REPLAYS`` and ``TIMEOUTS`` are 1. The timeout in traffic starts a replay. Shadow counts, two sequence wraps.
+     - full replay buffer, recovery, O4
    * - credits
      - ``+test=credits +seed=5``
-     - Two settings of ``CREDIT_LIMIT`` mixing 1, 16 and 128, different on the two ends, with the mesh granting nothing at first. Then one network held at the partner and another at the mesh, and a mesh with only two credits per channel.
-     - Far credits equal the partner's limit per network, and the partner fills exactly the bridge's limit. One held network leaves the others at one frame per cycle both ways. A limit written in RUN is stored. A mesh that grants its two credits per channel in the first cycles after ``rst_n`` gets every flit.
+     - Two settings of ``CREDIT_LIMIT`` mixing 1, 16 and 128, different on the two ends, with the mesh granting nothing at first. Then a mesh that sends nothing, one network held at the partner and another at the mesh, and a mesh with only two credits per channel.
+     - Far credits equal the partner's limit per network, and the partner fills exactly the bridge's limit. The idle mesh holds 15 DAT credits and the same number, 6 to 12 (``CTL_DEPTH``), of each control channel. One held network leaves the others at one frame per cycle both ways. A limit written in RUN is stored. A mesh that grants its two credits per channel in the first cycles after ``rst_n`` gets every flit.
      - credits, R6, R7
    * - registers
      - ``+test=registers +seed=6``
@@ -154,28 +167,28 @@ The runs and their plusargs are those of the ``bench`` entry in
    * - idle
      - ``+test=idle +seed=7``
      - A burst, then an idle link, slow traffic, and a one-bit error in an ack-only frame each way on a quiet link.
-     - Nothing at all on ``phy_tx_valid`` for 1500 cycles once the acks are paid. The link stays in RUN with ``FAIL_CAUSE`` 0 after each corrupted ack.
+     - Nothing at all on ``phy_tx_valid`` for 1500 cycles once the acks are paid. Exactly one nak, within 30 cycles, for the corrupted ack-only frame. The link stays in RUN with ``FAIL_CAUSE`` 0 after each corrupted ack.
      - idle power, second review case 3
    * - linkloss
      - ``+test=linkloss +seed=8``
-     - ``phy_link_up`` low in RUN and in INIT, ``LINK_ENABLE`` cleared in RUN, flits sent against held credits in FAILED.
-     - ``FAIL_CAUSE`` 1, 1 and 2 (the first cause stays), no frame and no grant in FAILED, ``LOST_FLITS`` equal to the flits held both ways plus those sent in FAILED, and only ``rst_n`` leaves FAILED.
+     - ``phy_link_up`` low in RUN and in INIT, ``LINK_ENABLE`` cleared in RUN, flits sent against held credits in FAILED. Last, ``phy_link_up`` low at a random phase in full traffic from the mesh.
+     - ``FAIL_CAUSE`` 1, 1 and 2 (the first cause stays), no frame and no grant in FAILED, ``LOST_FLITS`` equal to the flits held both ways plus those sent in FAILED, and only ``rst_n`` leaves FAILED. In full traffic, ``LOST_FLITS`` accounts for every flit taken from the mesh that did not leave, less at most four (see the readings below).
      - link loss, R7
    * - resets
      - ``+test=resets +seed=9``
-     - Each reset alone in mid-traffic, a request held across ``rst_n``, our side restarting while the partner stays in RUN, and each reset alone and both together swept over every ``clk`` cycle of one register write.
-     - ``reg_rst_n`` alone leaves the link and registers untouched and starts no access. A held request is performed once after ``rst_n``. Event 6. After every sweep point the written value is there exactly when it must be, and never the value on the bus during the reset.
-     - R2, resets
+     - Each reset alone in mid-traffic, a request held across ``rst_n``, our side restarting while the partner stays in RUN and replays its old sequenced frames, and each reset alone and both together swept over every ``clk`` cycle of one register write. Last, our side reset alone while the partner, still in INIT because the ack of its INIT frame 4 was lost, replays INIT frames that ack our old INIT frame 4, with one of them corrupted.
+     - ``reg_rst_n`` alone leaves the link and registers untouched and starts no access. A held request is performed once after ``rst_n``. After each restart, until 16 cycles short of ``REPLAY_TIMEOUT`` after our first INIT frame, the link reads INIT, no frame we send acks anything, no nak is sent and nothing is counted, although the partner's frames keep arriving. Event 6 after the window. After the INIT replays the link comes up with the partner and carries traffic. After every sweep point the written value is there exactly when it must be, and never the value on the bus during the reset.
+     - R2, O7, resets
    * - review
      - ``+test=review +seed=10``
-     - Every receive queue full, then corrupted and replayed duplicates with slot bits set. 127 DAT flits held, M + 1 corrupted and the acks lost. The partner reset alone, silent, and sending an ack outside the window.
-     - All 128 flits of each queue out intact, M and M + 1 delivered once each. ``FAIL_CAUSE`` 3 for the partner reset, 5 for a silent partner (not before three timeouts), 4 for the ack outside the window.
-     - R1, R3, second review case 1
+     - Every receive queue full, then corrupted and replayed duplicates with slot bits set. In each network in turn, 127 flits held, M + 1 corrupted and the acks lost, and then 127 flits held and the 128th followed at once by duplicates of the frames before it. The partner reset alone, silent, and sending an ack outside the window. Last, the partner reset alone on a quiet link before any sequenced frame, and then our ``rst_n``.
+     - All 128 flits of each queue out intact, M and M + 1 delivered once each, and the duplicates behind the 128th flit written over nothing. ``FAIL_CAUSE`` 3 for the partner reset, 5 for a silent partner (not before three timeouts), 4 for the ack outside the window. On the quiet link, ``FAIL_CAUSE`` 3 with the partner still in INIT and no error counted, then RUN on both ends after ``rst_n`` and traffic delivered both ways.
+     - R1, R3, O1, second review case 1
    * - linkup
      - ``+test=linkup +seed=11``
-     - The bridge enabled first, the partner first, and the ack of either side's INIT frame 4 lost.
-     - INIT frames repeated past ``FAIL_LIMIT`` timeouts without FAILED, RUN in every order, far credits equal to the partner's limit of 16 beside our 128.
-     - second review cases 2 and 4
+     - The bridge enabled first, the partner first, and the ack of either side's INIT frame 4 lost. Then our INIT frames all acknowledged while every INIT frame of the partner is lost. Then stale copies of the partner's INIT frames 2 and 4 on a quiet link just after link-up, and of its INIT frame 0 after sequenced traffic.
+     - INIT frames repeated past ``FAIL_LIMIT`` timeouts without FAILED, RUN in every order, far credits equal to the partner's limit of 16 beside our 128. With our INIT frames acknowledged and the advertisement missing, at least five INIT frames resent in 200 cycles (``REPLAY_TIMEOUT`` 64), and RUN once the partner's frames get through. Each early stale INIT frame is answered by an ack-only frame acking 4, with the link in RUN, ``FAIL_CAUSE`` 0 and shadow counts. The late one is event 3.
+     - second review cases 2 and 4, O6, receive rule 5
    * - oneway
      - ``+test=oneway +seed=12``
      - One-way traffic in each direction, then one control network beside DAT in each direction.
@@ -187,6 +200,57 @@ The figures printed for sign-off are ``tx_frames_per_cycle``,
 steady window, which power analysis can use), ``tx_latency_cycles`` and
 ``rx_latency_cycles`` (latency run only), ``idle_start_ns`` and
 ``idle_end_ns`` (the idle window), and ``cycles`` in every run.
+
+Coverage and mutants
+--------------------
+
+Sign-off measures the twelve runs together. These figures come from
+``signoff run signoff/clb.toml --only coverage`` and ``signoff run
+signoff/clb.toml -j 3 --only mutants`` on the RTL that includes the receive
+window after DOWN. The second mutant draw (``--seed 2``) is not a bar. We ran
+it once to look for weak spots, and it led to the checks on naks, idle mesh
+credits, the 128th flit and the INIT timer above.
+
+======================================= ============= =====================
+measure                                 result        bar
+======================================= ============= =====================
+lines                                   670 of 670    90%
+branches                                343 of 344    90%
+mutants, all modules                    30 of 30      26 of 30
+mutants, control logic                  20 of 20      14 of 20
+mutants, all modules, ``--seed 2``      27 of 30      26 of 30
+mutants, control logic, ``--seed 2``    15 of 20      14 of 20
+======================================= ============= =====================
+
+In the first draw one mutant of each group was proved equivalent and
+replaced, and in the second draw one of all modules. The branch left
+uncovered is the ``test_mode`` arm of ``clb_reset_sync``, which a test could
+reach, so it is not excluded. The two
+mutants of the replay read pointer in ``clb_replay`` (the skip compare
+inverted, and the pointer moving on without a read) are caught by the checks
+on acknowledged frames, in the replay and review runs.
+
+The survivors of the second draw, and why we think no short test reaches
+them (argued from the specification and the RTL, not proved):
+
+=================================================== ===============================================
+mutant                                              reason
+=================================================== ===============================================
+``tx_clock_en`` stuck at 1 (``clb``)                a clock gate left open changes only power
+bit 13 of the ``REPLAYS`` saturation compare        the counter would have to pass 57,343 replays
+inverted (``clb_regs``)
+reset of ``since_last`` lost (``clb_tx_frame``)     INIT frame 0 always leaves first after a reset
+                                                    and restarts the null-frame spacing
+reset of ``rx_ack_owed`` lost (``clb_rx_check``)    INIT frame 0 carries ack 511, which pays the
+                                                    stale owed ack
+``rx_nak_owed`` kept past an accept, or held for    the frame leaving in the cycle after a nak falls
+one cycle only (``clb_rx_check``)                   due carries it, so it is paid before either
+                                                    change matters
+flits packed outside RUN (``clb_tx_pack``)          a flit reaches the packer outside RUN only on
+                                                    the way into FAILED, when nothing more is sent
+request fields taken again while ``reg_req`` stays  the requester holds the fields stable until
+high (``clb_reg_port``)                             ``reg_ack``, so the same values are taken
+=================================================== ===============================================
 
 Readings of the specification
 -----------------------------
@@ -206,6 +270,22 @@ Where the documents leave a choice, the testbench takes the reading below.
   leaves a gap at the partner, which then naks and causes one more replay.
 * The one-frame-per-cycle checks use a router that uses a credit in the cycle
   after it arrives, which is the fastest the CHI rules allow.
+* An ack moves the replay pointer at receive edge 6 (the specification's
+  transmit timing), so a replay read on that edge can still reach
+  ``phy_tx_data`` 8 cycles after the ack was driven on ``phy_rx_data``. We
+  allow 12 cycles before a covered frame counts as resent, and the same 12
+  cycles bound the ack that a replay's first frame may follow.
+* INIT frames are replayed from 0 in INIT whatever was acknowledged, so the
+  checks on acknowledged frames apply to sequenced frames only.
+* The window after DOWN is timed from our first INIT frame on
+  ``phy_tx_data``, which leaves a few cycles after the link enters INIT, and
+  is expected to last until 16 cycles short of ``REPLAY_TIMEOUT`` from there.
+* Flits in the pick and packer registers when the link fails are not among
+  those that FAILED is said to discard and count. After a link loss in full
+  traffic we accept up to four flits (two frames of one DAT and one control
+  flit) taken from the mesh that neither leave nor are counted.
+* A stale INIT frame is made by the partner sending a copy of one of its INIT
+  frames with its current ack, as a PHY that delivers a late frame would.
 
 What is not checked
 -------------------
@@ -221,4 +301,128 @@ What is not checked
   the acknowledge and those after the request.
 * A ``CREDIT_LIMIT`` written in INIT or RUN being used at the next INIT,
   because only ``rst_n`` leads to a next INIT and it restores the reset value.
-* Scan, which has its own shift simulation.
+* The exact edge on which the window after DOWN ends, and a
+  ``REPLAY_TIMEOUT`` written inside it. The runs check the window up to 16
+  cycles short of its end, and otherwise only that the link comes up after
+  it.
+* Scan, which has its own shift simulation. ``test_mode`` is held low in
+  every run, so the bypass of the reset synchronizers is not exercised, and
+  its branch in ``clb_reset_sync`` is the one branch the runs leave uncovered.
+* A replay read pointer that moves back to the frame after an ack lying
+  behind it. The first frame after such a move is the oldest unacknowledged
+  frame, which the checks allow, and the partner drops the frames sent twice
+  as duplicates.
+
+Scan shift and reset simulations
+--------------------------------
+
+Two short simulations cover what sign-off does not check: a shift through
+every scan chain of the netlist, and a four-state run of the RTL in which no
+control output may be unknown after reset. Each target prints one verdict line
+and exits non-zero on failure, and each has a companion target that feeds the
+check a broken input and passes only when the check fails. Their outputs go to
+``build/clb/checks``.
+
+======================= ====================================================================
+target                  what it runs
+======================= ====================================================================
+``make scan-sim``       shift through all 17 chains of the netlist written from ``SCAN_DB``
+                        (``build/clb/6_final.odb`` unless set)
+``make scan-sim-fails`` the same with no chain report, then with one chain broken in a copy
+                        of the netlist and another one flop short in a copy of the report
+``make reset-x``        both resets at their minimum lengths on the RTL in Icarus, then
+                        every register read once
+``make reset-x-fails``  the same on a copy of ``clb_link_ctrl.sv`` whose link state
+                        register has lost its reset
+======================= ====================================================================
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_netlist.tcl`` reads the database, writes its netlist with
+``write_verilog``, and takes the chain order from ``scan_chains.rpt``. Every
+flop in the report must be a rising-edge scan flop of the database, and the
+chain count is taken from the ``scan_in`` ports. Icarus then runs the netlist
+with the kit's Verilog cell models and the project's SRAM models. The kit has
+RVT models only, so every threshold voltage is mapped to them in the
+simulation copy. The netlist carries no delays, so the scan flops get 50 ps
+from clock to ``QN`` (``scripts/scan_cells.v``) to keep a flop behind more
+clock buffers from taking its neighbour's new value.
+
+The testbench holds ``scan_en`` and ``test_mode`` high and every other input
+low, and runs ``clk`` and ``reg_clk`` in phase at 100 MHz. Each chain gets its
+own pseudo-random pattern, 256 bits longer than the longest chain, and the
+run lasts that pattern plus the longest chain. A chain of N flops passes when
+``scan_out`` repeats ``scan_in`` N cycles later, inverted when N is odd
+because every SDFH stage drives ``QN``. A failing chain is reported with its
+first mismatching bit and with the length and inversion at which the pattern
+does come out, if any.
+
+``make scan-sim-fails`` swaps the scan inputs of flops 200 and 201 of chain 3
+in the netlist copy, which takes flop 200 out of the chain, and drops the
+first flop of chain 12 from a copy of the report. It passes only if a missing
+report is refused and the simulation then fails exactly chains 3 and 12.
+
+Reset
+~~~~~
+
+``scripts/reset_x_tb.sv`` runs the RTL (``rtl/clb_pkg.sv`` first, then
+``rtl/*.sv`` and ``models/*.sv``) with the kit's model of the ICG cell. No
+register is initialized. ``clk`` runs for 2 ns with the resets unknown, and
+then ``rst_n`` and ``reg_rst_n`` are asserted together for exactly 16 ns and
+40 ns. All other inputs are held low. From the release of ``rst_n`` to the end
+of the run, every falling edge of ``clk`` judges the four ``chi_rx*_lcrdv``,
+the four ``chi_tx*_flitv``, ``phy_tx_valid`` and ``scan_out``. From the
+release of ``reg_rst_n``, every falling edge of ``reg_clk`` judges
+``reg_ack``. A flit, frame or read data output is judged only while its valid
+or ``reg_ack`` is high. After the resets, each mapped register is read once,
+starting in the first ``reg_clk`` cycle after the reset. The script also fails
+if a one-bit output of the port table in the interface description is not
+judged by the testbench.
+
+``make reset-x-fails`` deletes the reset of ``link_state`` in a copy of
+``clb_link_ctrl.sv`` made by ``sed`` at run time, and passes only if the
+check then fails on a control output.
+
+Results
+~~~~~~~
+
+The final database had not been built when these checks were written, so the
+scan figures below come from the placed database, which has the same chains
+(``make scan-sim SCAN_DB=build/clb/3_3_place.odb``).
+
+====================================== ======= ======================================================
+run                                    verdict figures
+====================================== ======= ======================================================
+``scan-sim``, ``3_3_place.odb``        pass    17 chains, 16 of 509 or 510 flops and one of 77
+                                               (8,226 in all), 1,276 shift cycles, 130 s
+``scan-sim-fails``, ``3_3_place.odb``  pass    missing report refused, chain 3 fails at bit 0
+                                               and shifts as 509 stages instead of 510, chain 12
+                                               fails at bit 0 and shifts as 510 stages against
+                                               509 in the report
+``scan-sim``, ``4_1_cts.odb``          fail    the netlist does not compile: clock tree buffers
+                                               carry the names of nets (``clkbuf_port_clk``),
+                                               which Verilog does not allow
+``reset-x``                            pass    862 ``clk`` samples and 10 register reads, under 1 s
+``reset-x-fails``                      pass    ``chi_rxreq_lcrdv`` unknown 3 ns after ``rst_n`` rises
+====================================== ======= ======================================================
+
+What the simulations leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Shift timing. The netlist runs without delays, and setup and hold in the
+  shift mode are left to sign-off.
+* Capture with ``scan_en`` low, the reset bypass under ``test_mode``, and any
+  test pattern beyond the shift.
+* A zero-delay race in the netlist itself, which the 50 ps on the scan flops
+  would hide.
+* Each reset alone, other phases of ``reg_clk``, and a reset during traffic.
+* An unknown held in state that reaches the outputs only with traffic. For
+  example, ``scripts/reset_x.sh`` run by hand on a copy of
+  ``clb_chi_egress.sv`` without the reset of the CHI egress credit counters
+  still passes, because with no flit queued the counters never reach
+  ``chi_tx*_flitv``. A copy of ``clb_tx_frame.sv`` without the reset of
+  ``frame_valid`` passes too, since that register is rewritten in every cycle
+  and ``phy_tx_valid`` ignores it while the link is DOWN.
+* In the RTL, an unknown condition takes the ``else`` branch of an ``if``, so
+  the run can show a known output where a netlist would show an unknown one.

@@ -34,6 +34,7 @@ package clb_link_pkg;
     longint seq_errors;
     longint accepted;
     longint duplicates;
+    longint nak_episodes;
 
     function new();
       reset();
@@ -49,6 +50,7 @@ package clb_link_pkg;
       seq_errors = 0;
       accepted = 0;
       duplicates = 0;
+      nak_episodes = 0;
     endfunction
 
     function int ack_seq();
@@ -59,6 +61,7 @@ package clb_link_pkg;
       if (!nak_outstanding) begin
         nak_owed = 1;
         nak_outstanding = 1;
+        nak_episodes++;
       end
     endfunction
 
@@ -125,6 +128,9 @@ package clb_link_pkg;
     bit ack_freeze;
     int frozen_ack;
     int forced_ack;
+    int stale_init;
+    int replay_after;
+    int replay_from;
     bit fatal_is_error;
     bit trace;
     int null_spacing;
@@ -155,6 +161,7 @@ package clb_link_pkg;
     int since_last;
     int round_robin;
     int serial [4];
+    int last_flit_seq [4];
 
     // statistics
     longint frames_sent;
@@ -206,6 +213,9 @@ package clb_link_pkg;
       ack_freeze = 0;
       frozen_ack = 0;
       forced_ack = -1;
+      stale_init = -1;
+      replay_after = -1;
+      replay_from = 0;
       frames_sent = 0;
       new_frames = 0;
       full_frames = 0;
@@ -215,6 +225,7 @@ package clb_link_pkg;
       for (int n = 0; n < 4; n++) begin
         outbox[n].delete();
         inbox[n].delete();
+        last_flit_seq[n] = 0;
         far[n] = 0;
         returns[n] = 0;
         occupancy[n] = 0;
@@ -394,6 +405,7 @@ package clb_link_pkg;
           flit = next_flit(DAT);
           f[319:0] = flit;
           f[457] = 1'b1;
+          last_flit_seq[DAT] = next_seq;
         end
         for (int k = 0; k < 3; k++) begin
           net = (round_robin + k) % 3;
@@ -401,6 +413,7 @@ package clb_link_pkg;
             flit = next_flit(net);
             f[447:320] = flit[127:0];
             f[459:458] = 2'(net + 1);
+            last_flit_seq[net] = next_seq;
             round_robin = (net + 1) % 3;
             break;
           end
@@ -454,6 +467,11 @@ package clb_link_pkg;
         f = ack_only_frame();
         forced = 1;
         go = 1;
+      end else if (stale_init >= 0) begin
+        // a late copy of one of our INIT frames, as a PHY could deliver it
+        f = init_frame(stale_init);
+        stale_init = -1;
+        go = 1;
       end else if (replaying) begin
         f = kept[replay_ptr];
         replay_ptr = mod512(replay_ptr + 1);
@@ -467,7 +485,14 @@ package clb_link_pkg;
         go = 1;
       end else if (state == RUN && outstanding() < 256 && flit_ready()) begin
         f = sequenced_frame(1);
-        store_new(f);
+        // a replay restarted right behind a chosen new frame, as a late nak would
+        if (replay_after == next_seq) begin
+          replay_after = -1;
+          store_new(f);
+          start_replay(replay_from);
+        end else begin
+          store_new(f);
+        end
         go = 1;
       end else if (rx.nak_owed && !ack_freeze) begin
         f = ack_only_frame();
@@ -534,6 +559,16 @@ package clb_link_pkg;
     endfunction
   endclass
 
+  typedef struct {
+    longint cycle;
+    int value;
+  } ack_mark_t;
+
+  // Cycles from an ack driven on phy_rx_data to the last replayed frame on
+  // phy_tx_data that may still predate it: four receive edges to the
+  // transmitter, a register there, the read and two transmit edges, and margin.
+  localparam int REPLAY_ACK_CYCLES = 12;
+
   // Checks every frame on phy_tx_data against the frame format and the
   // transmit rules, and moves the flits of new frames from the mesh's board
   // to the board of flits on the wire.
@@ -548,6 +583,15 @@ package clb_link_pkg;
     int acked;
     bit expect_silent;
     int max_outstanding;
+
+    // acks as the bridge may have applied them, for the replay checks
+    int lagged_acked;
+    ack_mark_t ack_marks [$];
+    int last_replayed;
+    longint replay_starts;
+    longint first_frame;
+    longint first_ack;
+    int last_ack;
 
     longint frames;
     longint new_frames;
@@ -576,6 +620,13 @@ package clb_link_pkg;
       acked = 511;
       expect_silent = 0;
       max_outstanding = 0;
+      lagged_acked = 511;
+      ack_marks.delete();
+      last_replayed = -1;
+      replay_starts = 0;
+      first_frame = -1;
+      first_ack = -1;
+      last_ack = 511;
       frames = 0;
       new_frames = 0;
       full_frames = 0;
@@ -597,8 +648,15 @@ package clb_link_pkg;
       if (!crc_good(f) || !ack_valid_of(f) || kind_of(f) == 0)
         return;
       a = ack_seq_of(f);
-      if (mod512(a - acked) <= mod512(next_seq - 1 - acked))
+      if (mod512(a - acked) <= mod512(next_seq - 1 - acked) && a != acked) begin
         acked = a;
+        ack_marks.push_back('{now_cycle, a});
+      end
+    endfunction
+
+    function void age_acks(longint cycle);
+      while (ack_marks.size() > 0 && ack_marks[0].cycle + REPLAY_ACK_CYCLES <= cycle)
+        lagged_acked = ack_marks.pop_front().value;
     endfunction
 
     function void check_spacing(longint cycle, frame_t f, string what);
@@ -632,8 +690,9 @@ package clb_link_pkg;
       end
     endfunction
 
-    function void check_replay(frame_t f);
+    function void check_replay(longint cycle, frame_t f);
       int seq;
+      int first;
       seq = seq_of(f);
       if (mod512(next_seq - 1 - seq) >= 256)
         fail($sformatf("phy_tx_data: sequence %0d is neither new (%0d) nor in the window",
@@ -641,6 +700,27 @@ package clb_link_pkg;
       else if (kept_of(f) != kept_of(sent[seq]))
         fail($sformatf("phy_tx_data: replayed frame %0d differs from its first transmission", seq));
       replayed++;
+
+      // INIT frames are resent from 0 in INIT whatever was acknowledged
+      if (kind_of(f) != KIND_SEQ)
+        return;
+      age_acks(cycle);
+
+      // never a frame that the partner acknowledged
+      if (mod512(seq - lagged_acked - 1) >= mod512(next_seq - lagged_acked - 1))
+        fail($sformatf("phy_tx_data: frame %0d replayed %0d or more cycles after the ack of %0d",
+                       seq, REPLAY_ACK_CYCLES, lagged_acked));
+
+      // A replay starts, restarts or skips ahead only to the oldest
+      // unacknowledged frame, which lies between the acks then and now.
+      if (last_replayed < 0 || seq != mod512(last_replayed + 1)) begin
+        replay_starts++;
+        first = mod512(seq - 1);
+        if (mod512(first - lagged_acked) > mod512(acked - lagged_acked))
+          fail($sformatf("phy_tx_data: replay from frame %0d, the oldest unacknowledged frame is %0d",
+                         seq, mod512(acked + 1)));
+      end
+      last_replayed = seq;
     endfunction
 
     function void observe(longint cycle, frame_t f);
@@ -663,6 +743,11 @@ package clb_link_pkg;
         fail("phy_tx_data: ack valid clear");
       if (nak_of(f))
         nak_frames++;
+      if (first_frame < 0)
+        first_frame = cycle;
+      last_ack = ack_seq_of(f);
+      if (first_ack < 0 && last_ack != 511)
+        first_ack = cycle;
 
       case (kind)
         KIND_ACK: begin
@@ -683,8 +768,9 @@ package clb_link_pkg;
             sent[seq] = f;
             next_seq++;
             new_frames++;
+            last_replayed = -1;
           end else begin
-            check_replay(f);
+            check_replay(cycle, f);
           end
         end
         KIND_SEQ: begin
@@ -705,12 +791,13 @@ package clb_link_pkg;
             sent[seq] = f;
             next_seq = mod512(next_seq + 1);
             new_frames++;
+            last_replayed = -1;
             if (dat_valid_of(f) && ctl_type_of(f) != 0) begin
               full_frames++;
               last_full = cycle;
             end
           end else begin
-            check_replay(f);
+            check_replay(cycle, f);
           end
         end
         default: ;

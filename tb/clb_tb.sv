@@ -156,6 +156,7 @@ module clb_tb;
   bit spend_held_on = 0;
   int reset_low = 0;
   int since_release = 0;
+  longint nak_base = 0;
   flit_t held_flit [4];
   bit held_flit_known [4];
   longint spent_flits = 0;
@@ -261,7 +262,7 @@ module clb_tb;
 
     // flit outputs hold the last flit while flitv is low
     for (int n = 0; n < 4; n++) begin
-      if (checks_on && held_flit_known[n] && !sink_valid[n] && sink_flit[n] != held_flit[n])
+      if (checks_on && rst_n && held_flit_known[n] && !sink_valid[n] && sink_flit[n] != held_flit[n])
         fail($sformatf("chi_tx %s flit changed while flitv was low", net_name(n)));
       held_flit[n] = sink_flit[n];
       held_flit_known[n] = checks_on && rst_n;
@@ -546,6 +547,7 @@ module clb_tb;
     mesh_in.no_grants = 1;
     shadow.reset();
     shadow_on = 0;
+    nak_base = 0;
     for (int n = 0; n < 4; n++) begin
       monitor.limit[n] = 128;
       partner.peer_limit[n] = 128;
@@ -638,6 +640,17 @@ module clb_tb;
       end
       cycles(1);
     end
+
+    // Frames that reach the bridge in its window after DOWN are ignored, which
+    // the shadow does not model. Link-up can then cost INIT replays, and a
+    // gap when the window ends in the middle of the partner's INIT replay, so
+    // runs count from here.
+    for (int a = A_CRC_ERRORS; a <= A_TIMEOUTS; a++)
+      reg_write(8'(a), 32'h0);
+    shadow.crc_errors = 0;
+    shadow.seq_errors = 0;
+    shadow.nak_episodes = 0;
+    nak_base = monitor.nak_frames;
   endtask
 
   task automatic traffic(bit from_mesh, bit from_partner);
@@ -714,8 +727,51 @@ module clb_tb;
     cycles(60);
   endtask
 
+  // After leaving DOWN the bridge ignores every received frame for
+  // REPLAY_TIMEOUT cycles. Until then, counted from its first INIT frame on
+  // phy_tx_data less a pipeline margin, nothing it sends may ack a frame,
+  // nothing is counted, and it must still be in INIT.
+  task automatic expect_receive_window(int timeout, string what);
+    longint start;
+    longint window_end;
+    longint rx_start;
+    logic [31:0] data;
+    start = cycle;
+    while (monitor.first_frame < 0 && cycle - start < 300)
+      cycles(1);
+    if (monitor.first_frame < 0) begin
+      fail($sformatf("%s: no INIT frame after leaving DOWN", what));
+      return;
+    end
+    window_end = monitor.first_frame + timeout - 16;
+    rx_start = rx_frames_total;
+    while (cycle < window_end - 300)
+      cycles(1);
+    expect_counters(0, 0, -1, -1, -1, $sformatf("%s, in the window after DOWN", what));
+    reg_read(A_STATUS, data);
+    if (cycle >= window_end)
+      fail($sformatf("%s: register reads too late for the window", what));
+    else if (data[1:0] != 2'(INIT))
+      fail($sformatf("%s: link state %0d within REPLAY_TIMEOUT of leaving DOWN, expected INIT",
+                     what, data[1:0]));
+    while (cycle < window_end)
+      cycles(1);
+    if (rx_frames_total - rx_start < 5)
+      fail($sformatf("%s: only %0d frames from the partner in the window", what,
+                     rx_frames_total - rx_start));
+    if (monitor.first_ack >= 0 && monitor.first_ack < window_end)
+      fail($sformatf("%s: frame acking %0d sent %0d cycles after leaving DOWN, frames are ignored for %0d",
+                     what, monitor.last_ack, monitor.first_ack - monitor.first_frame, timeout));
+    if (monitor.nak_frames != 0)
+      fail($sformatf("%s: nak sent for a frame in the window", what));
+  endtask
+
+  // one nak at most per error episode, and none once the expected frame is in
   task automatic expect_shadow_counts(string what);
     expect_counters(shadow.crc_errors, shadow.seq_errors, -1, -1, -1, what);
+    if (monitor.nak_frames - nak_base > shadow.nak_episodes)
+      fail($sformatf("%s: %0d naks sent for %0d error episodes", what, monitor.nak_frames - nak_base,
+                     shadow.nak_episodes));
   endtask
 
   // setup, the reset at time zero and the end of a run
@@ -1064,6 +1120,13 @@ module clb_tb;
   task automatic test_replay();
     longint timeouts_before;
     logic [31:0] data;
+    longint start;
+    longint replayed;
+    longint starts;
+    int first;
+    int oldest;
+    int frame_m;
+    int newest;
 
     partner.replay_timeout = 300;
     partner.fail_limit = 15;
@@ -1084,6 +1147,66 @@ module clb_tb;
     cycles(400);
     expect_counters(0, 0, 1, 1, 0, "full replay buffer");
     expect_state(RUN, "full replay buffer");
+
+    // Ack in the middle of a replay. The partner's ack stays frozen while it
+    // takes frames up to M and loses the rest, so our timeout replays from the
+    // oldest frame and the fresh ack of M arrives during that replay. The
+    // replay must skip to M + 1 and still resend everything after M.
+    clear_counters();
+    partner.frozen_ack = partner.rx.ack_seq();
+    partner.ack_freeze = 1;
+    oldest = mod512(partner.frozen_ack + 1);
+    first = monitor.next_seq;
+    start = cycle;
+    while (mod512(monitor.next_seq - first) < 120 && cycle - start < 400)
+      cycles(1);
+    tx_line.block = 1;
+    cycles(tx_line.latency + 2);
+    frame_m = partner.rx.ack_seq();
+    replayed = monitor.replayed;
+    start = cycle;
+    while (monitor.replayed == replayed && cycle - start < 800)
+      cycles(1);
+    tx_line.block = 0;
+    newest = mod512(monitor.next_seq - 1);
+    if (monitor.replayed == replayed) begin
+      fail("ack during replay: no timeout replay");
+      return;
+    end
+    while (monitor.replayed < replayed + 20)
+      cycles(1);
+    partner.ack_freeze = 0;
+    cycles(400);
+    $display("ack during replay: frames %0d to %0d outstanding, M = %0d, %0d frames resent",
+             oldest, newest, frame_m, monitor.replayed - replayed);
+    if (mod512(frame_m - oldest) < 80)
+      fail($sformatf("ack during replay: the partner took only %0d frames before the loss",
+                     mod512(frame_m - oldest)));
+    if (monitor.replayed - replayed > mod512(newest - frame_m) + 60)
+      fail($sformatf("ack during replay: %0d frames resent, the ack of %0d left %0d to resend",
+                     monitor.replayed - replayed, frame_m, mod512(newest - frame_m)));
+    if (partner.rx.ack_seq() != newest && mod512(partner.rx.ack_seq() - newest) >= 256)
+      fail($sformatf("ack during replay: the partner reached only frame %0d of %0d",
+                     partner.rx.ack_seq(), newest));
+    expect_counters(0, 0, 1, 1, 0, "ack during replay");
+    expect_state(RUN, "ack during replay");
+
+    // A timeout while new frames are still picked and packed. The replay must
+    // still start at the oldest unacknowledged frame.
+    reg_write(A_REPLAY_CTRL, 32'h0004_0040);
+    clear_counters();
+    starts = monitor.replay_starts;
+    partner.silent = 1;
+    cycles(90);
+    partner.silent = 0;
+    cycles(300);
+    if (monitor.replay_starts == starts)
+      fail("timeout in traffic: no replay");
+    reg_read(A_TIMEOUTS, data);
+    if (data[15:0] == 0)
+      fail("timeout in traffic: TIMEOUTS is zero");
+    reg_write(A_REPLAY_CTRL, 32'h0004_012C);
+    expect_shadow_counts("timeout in traffic");
 
     // random errors both ways
     reg_write(A_REPLAY_CTRL, 32'h000F_012C);
@@ -1168,6 +1291,16 @@ module clb_tb;
     partner_limits = '{32, 128, 128, 128};
     set_limits(32'h8080_2080, partner_limits);
     bring_up(BRIDGE_FIRST, 3000);
+
+    // A mesh that sends nothing holds 15 DAT credits and CTL_DEPTH (6 to 12)
+    // credits of each control channel.
+    cycles(100);
+    if (mesh_in.held[DAT] != 15)
+      fail($sformatf("idle mesh holds %0d DAT credits, expected 15", mesh_in.held[DAT]));
+    for (int n = REQ; n <= RSP; n++)
+      if (mesh_in.held[n] < 6 || mesh_in.held[n] > 12 || mesh_in.held[n] != mesh_in.held[REQ])
+        fail($sformatf("idle mesh holds %0d %s credits, expected CTL_DEPTH for every control channel",
+                       mesh_in.held[n], net_name(n)));
     partner.hold_drain[REQ] = 1;
     mesh_out.hold[SNP] = 1;
     traffic(1, 1);
@@ -1362,6 +1495,7 @@ module clb_tb;
   task automatic test_idle();
     longint quiet_start;
     longint frames_before;
+    longint naks_before;
 
     reg_write(A_REPLAY_CTRL, 32'h0004_0040);
     partner.replay_timeout = 64;
@@ -1397,9 +1531,14 @@ module clb_tb;
     partner.hold_drain[REQ] = 1;
     mesh_in.to_send[REQ] = 1;
     rx_line.add_rule(ACT_CORRUPT, MATCH_ACK_ONLY, 0, 0, 1, -1);
+    naks_before = monitor.nak_frames;
     wait_rules(rx_line, 200, "corrupt ack-only to bridge");
     partner.hold_drain[REQ] = 0;
-    cycles(400);
+    cycles(30);
+    if (monitor.nak_frames != naks_before + 1)
+      fail($sformatf("corrupt ack-only to bridge: %0d naks sent, expected one at once",
+                     monitor.nak_frames - naks_before));
+    cycles(370);
     expect_state(RUN, "corrupt ack-only to bridge");
     expect_reg(A_FAIL_CAUSE, 32'h7, 32'h0, "corrupt ack-only to bridge");
     expect_shadow_counts("corrupt ack-only to bridge");
@@ -1425,6 +1564,7 @@ module clb_tb;
     longint held_rx;
     longint lost;
     longint out_before [4];
+    logic [31:0] data;
 
     // RUN, quiet, with flits held in both directions and credits held by the mesh
     partner_limits = '{1, 1, 1, 1};
@@ -1531,6 +1671,29 @@ module clb_tb;
     cycles(400);
     drain_all(3000, "after link loss");
     expect_counters(0, 0, 0, 0, 0, "after link loss");
+
+    // phy_link_up falls at a random phase in full traffic from the mesh.
+    // Every flit taken from the mesh leaves on phy_tx_data or is counted,
+    // except those in the pick and packer registers (edges 2 and 3), which
+    // FAILED is not said to discard.
+    traffic(1, 0);
+    cycles(300 + rng.range(0, 20));
+    partner.fatal_is_error = 0;
+    shadow_on = 0;
+    #((0.05 + rng.range(0, 900) / 1000.0) * period_ns);
+    phy_link_up = 1'b0;
+    cycles(10);
+    monitor.expect_silent = 1;
+    mesh_in.no_grants = 1;
+    cycles(40);
+    traffic(0, 0);
+    cycles(20);
+    expect_state(FAILED, "link loss in traffic");
+    expect_reg(A_FAIL_CAUSE, 32'h7, 32'h1, "link loss in traffic");
+    reg_read(A_LOST_FLITS, data);
+    if (longint'(data[15:0]) > board_in.pending_total() || longint'(data[15:0]) < board_in.pending_total() - 4)
+      fail($sformatf("link loss in traffic: LOST_FLITS %0d, %0d flits taken from the mesh never left",
+                     data[15:0], board_in.pending_total()));
   endtask
 
   // One register write with a reset started some cycles after the request
@@ -1604,6 +1767,7 @@ module clb_tb;
     logic [31:0] current;
     int ticket;
     int span;
+    longint start;
 
     // register-port reset alone in mid-traffic; a spurious write of CTRL = 0
     // would take the link down
@@ -1651,6 +1815,7 @@ module clb_tb;
     partner.frozen_ack = 511;
     partner.ack_freeze = 1;
     reg_write(A_CTRL, 32'h1);
+    expect_receive_window(1024, "own reset alone, old sequenced frames");
     wait_state(FAILED, 2000, "own reset alone");
     expect_reg(A_FAIL_CAUSE, 32'h7, 32'h6, "own reset alone");
     quiet_in_failed();
@@ -1691,12 +1856,60 @@ module clb_tb;
       reset_during_access(3, k, {8'(k + 9), 8'(k + 9), 8'(k + 8), 8'(k + 7)}, current);
     expect_state(DOWN, "resets end");
     expect_reg(A_CTRL, 32'h1, 32'h0, "resets end");
+
+    // O7: our side is reset alone while the partner, still in INIT, keeps
+    // replaying INIT frames that ack our old INIT frame 4. They must not
+    // complete our INIT within REPLAY_TIMEOUT cycles of leaving DOWN. The
+    // ack of the partner's INIT frame 4 is lost so that it stays in INIT.
+    core_reset(CORE_RESET_CYCLES);
+    partner_reset();
+    partner.replay_timeout = 100;
+    phy_link_up = 1'b1;
+    partner.silent = 1;
+    partner.enable = 1;
+    monitor.expect_silent = 0;
+    mesh_in.no_grants = 0;
+    reg_write(A_CTRL, 32'h1);
+    start = cycle;
+    while (!partner.rx.init_done && cycle - start < 500)
+      cycles(1);
+    tx_line.block = 1;
+    partner.silent = 0;
+    wait_state(RUN, 3000, "before our reset alone");
+    cycles(150);
+    if (partner.state != INIT)
+      fail($sformatf("before our reset alone: partner in state %0d, expected INIT", partner.state));
+
+    core_reset(CORE_RESET_CYCLES);
+    tx_line.block = 0;
+    monitor.expect_silent = 0;
+    mesh_in.no_grants = 0;
+    reg_write(A_CTRL, 32'h1);
+    // a bad CRC in the window is neither counted nor answered
+    rx_line.add_rule(ACT_CORRUPT, MATCH_INIT, 0, 0, 1, 100);
+    expect_receive_window(1024, "own reset alone, old INIT replays");
+    if (rx_line.rules_left() != 0)
+      fail("old INIT replays: no INIT frame corrupted in the window");
+
+    // Our new INIT frames reached the partner as duplicates, so once the
+    // window is over its next replay brings the link up whole.
+    wait_state(RUN, 2000, "after the window");
+    start = cycle;
+    while (partner.state != RUN && cycle - start < 1000)
+      cycles(1);
+    if (partner.state != RUN)
+      fail("after the window: partner not in RUN");
+    traffic(1, 1);
+    cycles(300);
+    drain_all(3000, "after the window");
+    expect_counters(0, -1, -1, -1, 0, "after the window");
   endtask
 
   task automatic test_review();
     int partner_limits [4];
     longint frame_m;
     longint start;
+    longint replays;
     logic [31:0] data;
 
     partner_limits = '{128, 128, 128, 128};
@@ -1735,30 +1948,57 @@ module clb_tb;
     drain_all(3000, "R1");
     expect_shadow_counts("R1");
 
-    // second review, case 1: 127 DAT flits held, the last from frame M;
-    // M + 1 is corrupted and the acks and naks back are lost, so the
-    // partner's timeout replays M and M + 1 back to back
-    for (int n = 0; n < 4; n++)
-      mesh_out.hold[n] = 1;
-    partner.to_send[DAT] = 126 + mesh_out.granted[DAT];
-    start = cycle;
-    while ((board_far.pending(DAT) < 126 || mesh_out.granted[DAT] != 0) && cycle - start < 500)
-      cycles(1);
-    cycles(50);
-    tx_line.block = 1;
-    frame_m = partner.next_seq;
-    rx_line.add_rule(ACT_CORRUPT, MATCH_SEQ_NUM, int'(mod512(frame_m + 1)), 0, 1, 7);
-    partner.to_send[DAT] = 2;
-    cycles(120);
-    if (partner.replays == 0)
-      fail("127 flits case: the partner did not replay M and M + 1");
-    tx_line.block = 0;
-    cycles(200);
-    if (board_far.pending(DAT) != 128)
-      fail($sformatf("127 flits case: %0d DAT flits held, expected 128", board_far.pending(DAT)));
-    open_sinks();
-    drain_all(2000, "127 flits case");
-    expect_shadow_counts("127 flits case");
+    // second review, case 1, in each network: 127 flits held, the last from
+    // frame M; M + 1 is corrupted and the acks and naks back are lost, so
+    // the partner's timeout replays M and M + 1 back to back
+    for (int net = 0; net < 4; net++) begin
+      for (int n = 0; n < 4; n++)
+        mesh_out.hold[n] = 1;
+      partner.to_send[net] = 126 + mesh_out.granted[net];
+      start = cycle;
+      while ((board_far.pending(net) < 126 || mesh_out.granted[net] != 0) && cycle - start < 500)
+        cycles(1);
+      cycles(50);
+      tx_line.block = 1;
+      frame_m = partner.next_seq;
+      replays = partner.replays;
+      rx_line.add_rule(ACT_CORRUPT, MATCH_SEQ_NUM, int'(mod512(frame_m + 1)), 0, 1, 7);
+      partner.to_send[net] = 2;
+      cycles(120);
+      if (partner.replays == replays)
+        fail($sformatf("127 %s flits case: the partner did not replay M and M + 1", net_name(net)));
+      tx_line.block = 0;
+      cycles(200);
+      if (board_far.pending(net) != 128)
+        fail($sformatf("127 %s flits case: %0d flits held, expected 128", net_name(net),
+                       board_far.pending(net)));
+      open_sinks();
+      drain_all(2000, "127 flits case");
+      expect_shadow_counts("127 flits case");
+
+      // The 128th flit is followed at once by duplicates of the frames
+      // before it. They must not be written over the oldest held flit.
+      for (int n = 0; n < 4; n++)
+        mesh_out.hold[n] = 1;
+      partner.to_send[net] = 127 + mesh_out.granted[net];
+      start = cycle;
+      while ((board_far.pending(net) < 127 || mesh_out.granted[net] != 0) && cycle - start < 500)
+        cycles(1);
+      cycles(50);
+      replays = partner.replays;
+      partner.replay_from = partner.last_flit_seq[net];
+      partner.replay_after = partner.next_seq;
+      partner.to_send[net] = 1;
+      cycles(100);
+      if (partner.replays == replays)
+        fail($sformatf("128th %s flit case: no duplicates behind it", net_name(net)));
+      if (board_far.pending(net) != 128)
+        fail($sformatf("128th %s flit case: %0d flits held, expected 128", net_name(net),
+                       board_far.pending(net)));
+      open_sinks();
+      drain_all(2000, "128th flit case");
+      expect_shadow_counts("128th flit case");
+    end
     expect_state(RUN, "R1 end");
 
     // R3: the partner is reset alone in mid-traffic, and its INIT frame 0
@@ -1815,10 +2055,46 @@ module clb_tb;
     traffic(0, 0);
     core_reset(CORE_RESET_CYCLES);
     partner_reset();
+
+    // O1: the partner is reset alone on a quiet link, before any sequenced
+    // frame. Its new INIT frames pass as duplicates by number, but their ack
+    // of 511 after our INIT frame 4 was acknowledged makes them event 3.
+    bring_up(BRIDGE_FIRST, 3000);
+    wait_quiet(100, 1000, "quiet link before the partner reset");
+    shadow_on = 0;
+    partner.reset();
+    partner.replay_timeout = 200;
+    wait_state(FAILED, 500, "partner reset on a quiet link");
+    expect_reg(A_FAIL_CAUSE, 32'h7, 32'h3, "partner reset on a quiet link");
+    expect_counters(0, 0, -1, -1, 0, "partner reset on a quiet link");
+    quiet_in_failed();
+    if (partner.state != INIT)
+      fail($sformatf("partner reset on a quiet link: partner in state %0d, expected INIT", partner.state));
+
+    // Only rst_n leaves FAILED. The partner has stayed in INIT, repeating its
+    // INIT frames, and the link must come up with it and carry traffic.
+    core_reset(CORE_RESET_CYCLES);
+    monitor.expect_silent = 0;
+    mesh_in.no_grants = 0;
+    reg_write(A_CTRL, 32'h1);
+    wait_state(RUN, 4000, "link back after the partner reset");
+    start = cycle;
+    while (partner.state != RUN && cycle - start < 1000)
+      cycles(1);
+    if (partner.state != RUN)
+      fail("link back after the partner reset: partner not in RUN");
+    traffic(1, 1);
+    cycles(300);
+    drain_all(3000, "link back after the partner reset");
+    expect_state(RUN, "link back after the partner reset");
+    expect_counters(0, -1, -1, -1, 0, "link back after the partner reset");
   endtask
 
   task automatic test_linkup();
     int partner_limits [4];
+    longint acks_before;
+    longint start;
+    longint init_before;
 
     // the bridge first, repeating its INIT frames well past FAIL_LIMIT timeouts
     reg_write(A_REPLAY_CTRL, 32'h0002_0040);
@@ -1883,6 +2159,76 @@ module clb_tb;
     cycles(300);
     drain_all(2000, "lost ack of partner INIT 4");
     expect_state(RUN, "linkup end");
+
+    // O6: our INIT frames are all acknowledged while the partner's
+    // advertisement is still missing. The timer keeps running in INIT and
+    // resends our INIT frames from 0.
+    core_reset(CORE_RESET_CYCLES);
+    partner_reset();
+    partner.replay_timeout = 80;
+    reg_write(A_REPLAY_CTRL, 32'h0002_0040);
+    rx_line.add_rule(ACT_DROP, MATCH_INIT, 0, 0, 1000000, 0);
+    partner.enable = 1;
+    monitor.expect_silent = 0;
+    reg_write(A_CTRL, 32'h1);
+    start = cycle;
+    while (monitor.acked != 4 && cycle - start < 1000)
+      cycles(1);
+    if (monitor.acked != 4)
+      fail("INIT acked, advertisement lost: our INIT frame 4 was never acknowledged");
+    cycles(40);
+    init_before = monitor.init_frames;
+    cycles(200);
+    if (monitor.init_frames - init_before < 5)
+      fail($sformatf("INIT acked, advertisement lost: %0d INIT frames resent in 200 cycles",
+                     monitor.init_frames - init_before));
+    expect_state(INIT, "INIT acked, advertisement lost");
+    rx_line.flush();
+    mesh_in.no_grants = 0;
+    wait_state(RUN, 2000, "advertisement after the loss");
+    start = cycle;
+    while (partner.state != RUN && cycle - start < 1000)
+      cycles(1);
+    if (partner.state != RUN)
+      fail("advertisement after the loss: partner not in RUN");
+    traffic(1, 1);
+    cycles(200);
+    drain_all(2000, "advertisement after the loss");
+
+    // Stale copies of the partner's INIT frames after link-up. While no
+    // sequenced frame has been accepted they are duplicates, dropped with a
+    // fresh ack.
+    core_reset(CORE_RESET_CYCLES);
+    partner_reset();
+    bring_up(BRIDGE_FIRST, 3000);
+    wait_quiet(100, 1000, "quiet link before stale INIT");
+    for (int i = 0; i < 2; i++) begin
+      acks_before = monitor.ack_only;
+      partner.stale_init = 2 + 2 * i;
+      start = cycle;
+      while (monitor.ack_only == acks_before && cycle - start < 200)
+        cycles(1);
+      if (monitor.ack_only == acks_before)
+        fail($sformatf("stale INIT frame %0d: no fresh ack", 2 + 2 * i));
+      else if (monitor.last_ack != 4)
+        fail($sformatf("stale INIT frame %0d: fresh ack names %0d, expected 4", 2 + 2 * i,
+                       monitor.last_ack));
+      cycles(50);
+    end
+    expect_state(RUN, "stale INIT as duplicate");
+    expect_reg(A_FAIL_CAUSE, 32'h7, 32'h0, "stale INIT as duplicate");
+    expect_shadow_counts("stale INIT as duplicate");
+    traffic(1, 1);
+    cycles(200);
+    drain_all(2000, "traffic after stale INIT");
+
+    // Once a sequenced frame has been accepted, any INIT frame is event 3
+    partner.fatal_is_error = 0;
+    shadow_on = 0;
+    partner.stale_init = 0;
+    wait_state(FAILED, 500, "stale INIT after sequenced frames");
+    expect_reg(A_FAIL_CAUSE, 32'h7, 32'h3, "stale INIT after sequenced frames");
+    quiet_in_failed();
   endtask
 
   task automatic test_oneway();
