@@ -155,9 +155,10 @@ bench:
 model:
 	bash model/run.sh
 
-# CI: function checks and mutants
+# CI: function checks, mutants, coverage and the four-state reset simulation
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	$(MAKE) reset-x reset-x-fails
 
 # CI: the flow through placement with its constraint checks, early sign-off and the
 # floorplan check, which must also be seen to fail on a wrong setting

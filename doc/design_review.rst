@@ -89,7 +89,8 @@ O5   A replay read on the edge where the packer register   high     replay reads
 O6   A side whose INIT frames were all acknowledged while  medium   in INIT the timer also runs while the             found by the link model;
      it lacks the partner's advertisement waits forever if          advertisement is incomplete, and a timeout        ``test=linkup``
      that advertisement was lost.                                   replays the INIT frames from 0
-O7   A side reset alone leaves DOWN and completes INIT     high     ignore received frames for REPLAY_TIMEOUT cycles  found by the link model; open,
-     from the partner's old INIT replays still on the               after leaving DOWN; in the link model, not yet in no run yet
-     wire, then takes an old flit.                                  the RTL
+O7   A side reset alone leaves DOWN and completes INIT     high     ignore received frames for REPLAY_TIMEOUT cycles  found by the link model;
+     from the partner's old INIT replays still on the               after leaving DOWN (``clb_link_ctrl`` drives      ``test=resets`` (old INIT and
+     wire, then takes an old flit.                                  ``rx_drain``)                                     sequenced replays after a
+                                                                                                                      side reset)
 ==== ===================================================== ======== ================================================= ===============================
