@@ -50,3 +50,71 @@ Test
 
 Scan has 17 chains, 16 on ``clk`` and one on ``reg_clk``, shifted at 100 MHz
 with ``scan_en`` and ``test_mode`` high. The SRAMs are not on the chains.
+
+Hand-off views
+--------------
+
+The views are written from the routed and filled block by ``make handoff``
+into ``build/clb/handoff/``. Timing is taken one corner at a time, each in an
+OpenROAD session of its own, with parasitics extracted from the routed layout.
+
+=================================== ==================================================
+file                                content
+=================================== ==================================================
+``clb.gds``                         layout, as the flow streamed it
+``clb.lef``                         abstract, pins in the order of the port table in
+                                    the Inula-CLB interface, bus bits from 0 up, then
+                                    ``VDD`` and ``VSS``
+``clb.v``                           netlist without taps and fill
+``clb_pg.v``                        netlist with supply pins and every instance, for LVS
+``clb_ss.lib``, ``clb_ff.lib``      timing models of the functional mode
+``clb_ss.spef``, ``clb_ff.spef``    extracted parasitics
+``clb_func.sdc``, ``clb_shift.sdc`` constraints of each mode as the block resolves
+                                    them, in ps and fF
+``clock_ss.rpt``, ``clock_ff.rpt``  clock insertion delay, skew and mean arrival
+``cells.rpt``                       hold-buffer and SLVT shares, utilization, outline
+=================================== ==================================================
+
+The timing models carry no input driver. The constraints drive every input
+through a BUFx2, and ``write_timing_model`` would count that driver into each
+arc on top of the chip's own driver, so ``set_driving_cell`` is left out while
+a model is written. The fast model is written without the slow corner
+loaded, because with both corners in one session it gets the slow
+clock-to-output.
+
+ASAP7 has one set of extraction rules, so both SPEF files carry the same wire
+RC and differ only in name. The SDC files are written by ``write_sdc`` on the
+routed block, so they need neither the project's constraint files nor the
+sign-off helper that these source. Their port delays count from a named
+register (``-reference_pin``) near the mean clock arrival at SS. That mean, which
+the chip's clock tree must meet at the PHY adapter and the router, is given
+per corner as ``clk_mean_arrival`` and ``reg_clk_mean_arrival`` in the clock
+reports.
+
+Measurements
+~~~~~~~~~~~~
+
+``make measure`` writes the reports, and ``make measure-check`` fails on any
+target missed, on a missing figure, and on a clock report whose parasitics
+were not extracted from the routed layout. The clock figures are late arrivals
+of the rising edge in the functional mode, with the constraints' OCV derates.
+
+=========================== ===============================================================
+figure                      how it is taken
+=========================== ===============================================================
+insertion delay             largest arrival from the ``clk`` port at a flop clock pin, and
+                            at a flop or SRAM clock pin, at SS and at FF
+skew                        largest minus smallest of those arrivals. Each SRAM counts at
+                            its own clock pins (``clk``, or ``wclk`` and ``rclk``)
+hold-buffer share           area of the cells that hold repair inserted (``holdN``) over
+                            the standard-cell area without taps, fill and macros
+SLVT share                  SLVT cells over all standard cells, taps and fill left out
+utilization                 standard cells and macros over the core area
+=========================== ===============================================================
+
+The same figures are given for ``reg_clk``, which clocks no SRAM. Figures
+that include SRAM clock pins rest on the macros' typical-only Liberty and are
+estimates. ``make measure-fails`` feeds each script a wrong input (a placed
+block to the extraction, a block with one SRAM clock pin off its net, limits
+below the figures, and an abstract with a pin that the port table lacks) and
+passes only when each one fails or reports the miss.
