@@ -11,7 +11,7 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 MACROS      ?= fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 
 .PHONY: all
-all: finish
+all: finish handoff
 
 # ---------------------------------------------------------------------------
 # Implementation flow: yosys and openroad, one database per stage in $(BUILD).
@@ -167,9 +167,16 @@ ci-flow: place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 
-# The whole sign-off on a rebuilt design
+# The whole sign-off on a rebuilt design, then the project's own checks of what sign-off does
+# not measure. Each own check also runs once on a bad input and must fail there.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = scan-sim scan-sim-fails reset-x reset-x-fails measure measure-check measure-fails \
+             power-ratio power-ratio-fails
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; done; \
+	exit $$status
 
 # Project checks that sign-off does not make, one file each
 include $(sort $(wildcard mk/*.mk))

@@ -548,27 +548,58 @@ Three ``clb_clock_gate`` instances (ASAP7 ICG) sit near the clock root in
 =========== ====================================================== ===========================
 branch      contents                                               enable
 =========== ====================================================== ===========================
-transmit    staging, arbiter, packer, replay datapath and macros,  any CHI flit arriving, any
-            frame registers                                        flit held, a transmit
-                                                                   stage busy, a replay or
+transmit    staging, arbiter, packer, replay datapath and macros,  any flit held, a transmit
+            frame registers                                        stage busy, a replay or
                                                                    INIT running, a null frame
                                                                    or nak due
-receive     PHY receive register and check datapath                ``phy_rx_valid`` or a
-                                                                   receive stage busy
+receive     check datapath after the PHY receive register          a receive stage busy
 queue       receive queue macros and egress registers              a queue not empty or a
                                                                    queue write pending
 =========== ====================================================== ===========================
 
 Link control, registers, pointers, credit counters and timers stay on the
-free-running clock. Synthesis adds gates for wide registers that have an
+free-running clock, and so do the CHI and PHY input registers, which have
+their own enables. A branch enable therefore comes from registers only. The
+branch gate sits at the root of its tree, about 200 ps ahead of the flops
+that launch its enable, so an enable taken from an input port could not meet
+the gate's setup check. Synthesis adds gates for wide registers that have an
 enable. Every gate takes ``scan_en`` on its test enable. On an idle link the
 three branches stop, apart from the rare null frame.
+
+Clock tree
+~~~~~~~~~~
+
+Every flop sits exactly one leaf cell below a buffer tree. The leaf is a
+synthesis clock gate for an enabled register, or a leaf buffer for the rest.
+The flow clones each synthesis gate so that every copy drives one placement
+cluster of at most 16 flops, with no buffer below it, and gives the flops that
+hang straight on a tree net leaf buffers of the same size of cluster. Four
+trees then start from a buffer at the ``clk`` port: one below each branch gate
+and one below a root buffer of the ungated registers. The tree builder
+balances each tree on its own, and the flow delays the roots of the early
+trees by chains of buffers until the mean arrival at their flops meets that of
+the latest tree (the transmit tree, with about 5,000 flops).
+
+The SRAM clock pins are taken off the tree before it is built, because the
+tree builder would put them on a macro tree of their own and delay the
+registers to match it. Each SRAM then gets a buffer beside its clock pins, fed
+from the tree net nearest to it, so that it sits one cell below the tree like
+a flop. ``reg_clk`` has a tree of its own in the same form.
+
+The scan chains are stitched leaf by leaf (see Scan), so that a shift path
+joins two flops of one leaf wherever it can. A chain then crosses from one
+leaf to the next about once in 16 flops, and the hold repair on shift paths
+stays small (57 shift paths missed hold before repair, against about 2,300
+with chains stitched by placement alone).
 
 Scan
 ~~~~
 
 Full scan with 17 chains: chains 0 to 15 on ``clk``, chain 16 on
-``reg_clk``. The flow swaps flops for scan flops and stitches by placement.
+``reg_clk``. The flow swaps flops for scan flops, builds the clock leaves, and
+stitches by placement: the leaves are sorted into 16 bands by height, and each
+chain walks its band eastward and back westward with the flops of a leaf kept
+together.
 ``test_mode`` bypasses the reset synchronizers so that resets are controlled
 from ``rst_n`` and ``reg_rst_n`` directly. The SRAMs are not on the chains. No
 chain ends on a synchronizer's first stage. In the RTL, ``scan_out`` is tied
@@ -601,7 +632,11 @@ west edge           register port, scan ports, ``rst_n``
 
 Macros stay upright (R0 or MY) with their pins facing logic. Side by side they
 abut on their pinless edges or stand at least 14 um apart, because shorter
-rows get no taps, and a macro at the core edge sits flush with it. Signals
+rows get no taps, and a macro at the core edge sits flush with it. The replay
+pins are 24 nm squares that the router reaches only where an M4 and an M5
+track cross them, so each replay macro is placed with its pin edge on the
+track grid (48 nm pitch). The replay row therefore stands 24 nm above the
+south edge, and the two macros of a pair stand 40 nm apart. Signals
 route on M1 to M7. The power grid runs from the M1 rails through straps over
 the macros to an M8 and M9 mesh, denser over the replay row. The macros alone
 draw about 60 mW (5, 3 and 2 mW per 256x128, 128x64 and 64x64 macro).

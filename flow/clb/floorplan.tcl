@@ -46,17 +46,26 @@ set pair_b_x [expr {$pair_a_x + 2 * $replay_width + $middle_column}]
 # for rows with taps, the row is flush with the south edge and the PHY logic takes the columns.
 set replay_y [snap_down [expr {$core_y1 - $staging_height - $replay_height}] $macro_grid]
 if {$replay_y - $core_y0 < $macro_channel_min} {
-    set replay_y $core_y0
+    set replay_y [snap_down [expr {$core_y0 + $macro_grid}] $macro_grid]
 }
 foreach {space size} [list "middle column" $middle_column "east column" $east_column] {
     if {$size < $macro_channel_min} {
         error "the core is too narrow: the $space is [format %.2f $size] um"
     }
 }
+# The replay pins are 24 nm squares on the LEF's left edge, on a 48 nm pitch. The router
+# reaches them only where M4 and M5 tracks (48 nm pitch, 12 nm offset) cross them, so the
+# pin edge of each macro is put on a track. A mirrored macro stands 40 nm off its partner.
+proc on_tracks {x orient width} {
+    set pin [expr {$orient eq "R0" ? 0.012 : $width - 0.012}]
+    return [expr {ceil(($x + $pin - 0.012) / 0.048 - 1e-6) * 0.048 + 0.012 - $pin}]
+}
+set pair_a_x [expr {floor($pair_a_x / $macro_grid) * $macro_grid}]
+set pair_b_x [expr {floor($pair_b_x / $macro_grid) * $macro_grid}]
 put_macro [lindex $replay 3] $pair_a_x $replay_y R0
-put_macro [lindex $replay 2] [expr {$pair_a_x + $replay_width}] $replay_y MY
+put_macro [lindex $replay 2] [on_tracks [expr {$pair_a_x + $replay_width}] MY $replay_width] $replay_y MY
 put_macro [lindex $replay 1] $pair_b_x $replay_y R0
-put_macro [lindex $replay 0] [expr {$pair_b_x + $replay_width}] $replay_y MY
+put_macro [lindex $replay 0] [on_tracks [expr {$pair_b_x + $replay_width}] MY $replay_width] $replay_y MY
 
 # Staging macros in the north band, over the columns and clear of the replay row:
 # slice 0 flush with the east edge, 1 and 2 over the middle column, 3 and 4 over the seam column.

@@ -9,11 +9,10 @@ proc eco_begin {} {
     global_route -start_incremental
 }
 
-# Nets on a new, resized or moved cell lose their detailed wires, so the router redoes them
+# Nets on a new, resized or moved cell lose their detailed wires, so the router redoes them.
 proc eco_end {} {
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental
     set touched {}
     foreach inst [[ord::get_db_block] getInsts] {
         set now [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -34,6 +33,9 @@ proc eco_end {} {
         }
     }
     puts "eco: [dict size $touched] nets rerouted"
+
+    # The wires go before the incremental route ends, so that it gives the touched nets new guides
+    global_route -end_incremental
     detailed_route -output_drc $::out/eco_drc.rpt -droute_end_iter 64 -verbose 1
     set violations [detailed_route_num_drvs]
     if {$violations > 0} {
