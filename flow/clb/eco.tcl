@@ -16,6 +16,13 @@ write_spef $out/5_2_route.spef
 read_spef $out/5_2_route.spef
 report_stage 5_2_route
 
+# A round runs only where the extracted block misses, because each one reroutes
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+    puts "eco: setup and hold met on the extracted block, no round"
+    save_stage 5_3_eco
+    exit
+}
+
 eco_begin
 repair_timing -setup -setup_margin $setup_margin_ps -verbose
 unset_dont_use $kit_hold_cells

@@ -32,10 +32,18 @@ proc eco_end {} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco: [dict size $touched] nets rerouted"
-
-    # The wires go before the incremental route ends, so that it gives the touched nets new guides
+    # The wires go before the incremental route ends, so that it gives the touched nets new
+    # guides. An incremental detailed route around the kept wires did not converge on this
+    # block, so every other signal wire goes too and the router redoes the block on its guides.
     global_route -end_incremental
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: [dict size $touched] nets touched, $cleared more wires cleared for the route"
     detailed_route -output_drc $::out/eco_drc.rpt -droute_end_iter 64 -verbose 1
     set violations [detailed_route_num_drvs]
     if {$violations > 0} {
