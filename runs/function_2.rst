@@ -19,7 +19,7 @@ on the commit "Coverage and the four-state reset simulation join CI".
 ============================== ================= =================
 figure                         before            after
 ============================== ================= =================
-mutants caught, all modules    27 of 30          30 of 30
+mutants caught, all modules    30 of 30          30 of 30
 mutants caught, control logic  18 of 20          20 of 20
 line coverage                  not in CI         670 of 670 (100%)
 branch coverage                not in CI         343 of 344 (99.7%)
