@@ -1,5 +1,5 @@
 # Layout picture of a placed or routed block, from its DEF and the kit's LEF views.
-# klayout -zz -r scripts/layout_picture.py -rd def_file=DEF -rd out=PNG
+# klayout -zz -r scripts/layout_picture.py -rd def_file=DEF -rd out=PNG [-rd width=PIXELS]
 import glob
 import os
 import pya
@@ -21,16 +21,19 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.max_hier()
 
-# The supply mesh and the rails hide the placement, so leave them out
-hidden = ("M1", "M2", "M7", "M8", "M9", "V6", "V7", "V8")
+# Only the macro outlines and the upper signal layers are drawn: the rails, the supply mesh and
+# the lower layers hide the floorplan
+shown = ("OUTLINE", "M6", "M7")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    if properties.source_name in hidden or properties.source.split("/")[0] in hidden:
+    name = properties.source_name or properties.source.split("/")[0]
+    if not any(name.startswith(prefix) for prefix in shown) or "VIA" in name.upper():
         properties.visible = False
         view.set_layer_properties(layer, properties)
     layer.next()
 
 view.zoom_fit()
-view.save_image(out, 800, 410)
+width = int(globals().get("width", "800"))
+view.save_image(out, width, width * 41 // 80)
 print("wrote", out)

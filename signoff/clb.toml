@@ -58,5 +58,30 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through clb_reset_sync in each domain"
 
+# The register port's four-phase handshake: request and acknowledge levels cross through
+# clb_sync, and the request fields and read data are held stable while they are taken
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge_level", "request_level"]
+reason = "four-phase request and acknowledge levels, each through a two-stage clb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["read_data"]
+to = ["reg_rdata"]
+reason = "read data held from the core's acknowledge until the request falls; reg_rdata is loaded on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_address", "request_wdata", "request_write"]
+reason = "request fields held from the request until the acknowledge is seen; the core takes them on the synchronized request"
+
 [power]
 workload = "test=workload"
+
+# The ack valid bit is set in every frame the bridge sends (frame format, live header), so its
+# transmit register holds a constant and synthesis ties the port bit
+[[allow]]
+what = "constant_output"
+names = ["phy_tx_data[489]"]
+reason = "the frame format sets ack valid in every frame sent in INIT or RUN, and the bridge sends no other frames"
