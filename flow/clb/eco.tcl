@@ -16,10 +16,11 @@ write_spef $out/5_2_route.spef
 read_spef $out/5_2_route.spef
 report_stage 5_2_route
 
-# A round runs only where the extracted block misses, because each one reroutes
+# A round runs only where the extracted block misses, because each one reroutes. Extraction
+# drops the router's patches from the database, so the routed database is copied, not saved.
 if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
     puts "eco: setup and hold met on the extracted block, no round"
-    save_stage 5_3_eco
+    file copy -force $out/5_2_route.odb $out/5_3_eco.odb
     exit
 }
 
@@ -29,9 +30,9 @@ unset_dont_use $kit_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -verbose
 set_dont_use $kit_hold_cells
 eco_end
+save_stage 5_3_eco
 
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $out/5_3_eco.spef
 read_spef $out/5_3_eco.spef
 report_stage 5_3_eco
-save_stage 5_3_eco
