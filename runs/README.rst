@@ -6,17 +6,26 @@ own. Timing is at the SS corner (0.63 V, 100 C) with 5% OCV and 30 ps of
 setup uncertainty, in the functional mode unless noted. Before the clock tree
 the clocks are ideal.
 
-============ ============== ========== ======== ======== ========= ========== ===== ============ ==============================
-run          commit         stage      WNS ps   TNS ps   hold ps   overflow   DRC   cell area    record
-                                                                                    um2
-============ ============== ========== ======== ======== ========= ========== ===== ============ ==============================
-place-1      see record     placement  +20.0    0        -16.0     not run    not   5,332        ``place_1.rst``
-                                                         (ideal               run
-                                                         clocks)
-============ ============== ========== ======== ======== ========= ========== ===== ============ ==============================
+============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
+run          commit         stage        WNS ps   TNS ps   hold ps   overflow   DRC      cell area  record
+                                                                                         um2
+============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
+place-1      see record     placement    +20.0    0        -16.0     not run    not run  5,332      ``place_1.rst``
+                                                           (ideal
+                                                           clocks)
+cts-1        9bf0571        clock tree   +4.6     0        +5.2      not run    not run  6,014      ``cts_1.rst``
+route-1      93e1787        routed,      +4.5     0        -13.2     0          0        6,073      ``route_1.rst``
+                            extracted
+signoff-1    851a91c        final, GDS   met      0        met       0          0        6,089      ``signoff_1.rst``
+============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
+
+Timing in the cts-1 and route-1 rows is the flow's own (placement estimates,
+and OpenROAD's extraction), in both modes at both corners. The signoff-1 row
+is the ``slack`` check of ``signoff run``, with its own extraction.
 
 Function runs (bench and mutants) are recorded in ``function_1.rst``, and
 the Murphi models in ``model_1.rst``.
 
-The layout pictures are ``clb_place.png`` and ``clb_place_small.png``. They are
-made by ``scripts/layout_picture.py`` from the placed database's DEF.
+The layout pictures are ``clb_place.png`` and ``clb_place_small.png`` (placed)
+and ``clb_route.png`` and ``clb_route_small.png`` (routed, M6 and M7 only). They
+are made by ``scripts/layout_picture.py`` from the database's DEF.

@@ -1,0 +1,68 @@
+Whole sign-off runs of the routed block
+=======================================
+
+signoff-1
+---------
+
+The first whole run, ``signoff run signoff/clb.toml -j 8 --record``, on the
+block routed by the flow at commit 851a91c (route at 8 threads, ECO round at 8
+threads with a full detailed route, fill, GDS by ``flow/lib/gds.py``). It ran
+for 11 minutes and gave SIGNOFF FAIL: 20 checks passed, 8 failed and 6 had
+nothing to judge.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 71 s
+   PASS  slack        39 of 39 items passed, 134 s
+   PASS  gatesim      24 of 24 items passed, 604 s
+   FAIL  routing      5 of 16 items passed, 602 s
+           fail rules/Min_Area/M2: 15741 in .../routing/violations.txt
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   FAIL  ir           0 of 2 items passed, 601 s
+           fail drop/VDD: 6.0456 % (at most 3), 42.3 mV at u_tx_stage.g_dat_ram[2].u_ram.u_macro (185.528, 110.64)
+           fail drop/VSS: 7.4114 % (at most 3), 51.9 mV at u_tx_stage.g_dat_ram[2].u_ram.u_macro (185.528, 110.64)
+   FAIL  clocks       11 of 16 items passed, 608 s
+           fail port_skew/func/SS/clk: 0.065578 ns (at most 0.05), chi_txsnp_flit[4]$_DFF_P_/CLK at 0.3552, mean 0.2897; 118 of 2361 port registers over
+           fail slew/func/TT: 220.53 ps (at most 60), u_tx_stage.dat_write_ptr[0]$_SDFFE_PN0P_/CLK; 130 of 8232 pins over
+
+Setup and hold met in both modes at both corners with sign-off's own
+extraction, the final netlist was proved equal to the synthesized one (cloned
+clock gates included), and the bench passed on both netlists from every start.
+
+The failures and what was done:
+
+======================== ======================================== ==================================
+check                    cause                                    action
+======================== ======================================== ==================================
+structure                ``phy_tx_data[489]``, the ack valid bit, listed under ``[[allow]]``; the check
+                         is constant by the frame format          passes alone
+crossings                the register port's handshake had no     three ``[[crossing]]`` entries;
+                         entries                                  the check passes alone
+routing (min area,       the ECO round saved the database after   the round saves before extraction;
+corner spacing), drc     extraction, which drops the router's     see signoff-2
+(V1 enclosure, corner    patches
+spacing)
+drc, lvs (gds/wires)     5 short M2 wires missing from the GDS    open, see ``signoff/pending``
+electrical (slew)        15 pins over 0.32 ns at SS, on the       open
+                         enable nets of cloned clock gates
+clocks (slew, port skew) leaves whose flops were spread by        open, with insertion delay and
+                         placement (``route_1.rst``)              skew
+ir                       6.0% and 7.4% at the staging macro       open
+                         ``g_dat_ram[2]`` in the north band
+======================== ======================================== ==================================
+
+The project's own checks on the same database:
+
+=================================== =============================== ================
+check                               result                          limit
+=================================== =============================== ================
+``make scan-sim``                   pass, 17 chains of 77 to 523    every chain
+                                    flops, 1,302 cycles shifted
+insertion delay, SS                 423.4 ps                        350 ps
+skew, flops and SRAM pins, SS (FF)  140.8 ps (126.0 ps), estimate   80 ps
+hold-buffer share of cell area      7.0% (4,195 cells, 428 um2)     under 10%
+SLVT share of cells                 4.5%                            at most 35%
+utilization, routed                 50.9% (46% at the floorplan)    reported
+standard-cell idle over full power  0.080 (1.90 mW over 23.71 mW,   at most 0.15
+                                    TT, extracted wires)
+=================================== =============================== ================

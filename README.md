@@ -8,10 +8,11 @@ DAT flit and one control flit, protected by a CRC-16 and a go-back-N replay
 over 256 frames. The block is implemented flat in ASAP7 at 1.0 GHz, with 19
 SRAM macros (replay buffer, transmit staging and receive queues).
 
-![placed layout](runs/clb_place_small.png)
+![routed layout](runs/clb_route_small.png)
 
-The placed block: receive path west, transmit path east, replay macros in the
-transmit half, receive queues in the north-west band.
+The routed block (M6 and M7 with the supply straps): receive path west,
+transmit path east, replay macros in the south of the transmit half, receive
+queues in the north-west band. `runs/clb_place.png` shows the placement.
 
 ## Targets and results
 
@@ -20,35 +21,35 @@ transmit half, receive queues in the north-west band.
 | throughput, frames per cycle each way | 1.0 | 1.0 tx, 1.0 rx | bench run `test=workload`, `signoff --only bench` |
 | latency CHI input register to PHY | at most 6 cycles | 5 | bench run `test=latency` |
 | latency PHY to CHI output | at most 7 cycles | 6 | bench run `test=latency` |
-| core clock at SS with OCV, placed | 1.0 ns | met, WNS +20 ps (ideal clocks) | run `place-1` |
-| cells | about 48,000 | 28,421 synthesized, 31,165 placed (`CTL_DEPTH` = 12) | run `place-1` |
-| outline and utilization | 2:1, 46% | 249.5 x 123.7 um core, 45.6% | run `place-1` |
-| SLVT share | at most 35% | 5.1% at placement | run `place-1` |
-| insertion delay, skew | 350 ps, 80 ps | not measured yet | |
-| hold buffers | under 10% of cell area | not measured yet | |
-| idle power over full load | at most 15% | not measured yet | |
-| static IR drop | 3% | not measured yet | |
-| sign-off, both modes, SS and FF | SIGNOFF PASS | not run yet | |
+| setup and hold, func and shift, SS and FF, extracted | slack not negative | met, 39 of 39 items | sign-off run `signoff-1` |
+| insertion delay at SS | at most 350 ps | 423 ps, missed | `make measure`, run `signoff-1` |
+| skew at SS (FF) | at most 80 ps | 141 ps (126 ps), missed; SRAM pins add nothing (estimate) | `make measure`, run `signoff-1` |
+| hold buffers | under 10% of cell area | 7.0% | `make measure`, run `signoff-1` |
+| SLVT share | at most 35% of cells | 4.5% | `make measure`, run `signoff-1` |
+| idle power over full load, standard cells | at most 15% | see `runs/signoff_1.rst` | `make power-ratio`, run `signoff-1` |
+| outline and utilization | 2:1, 46% at the floorplan | 249.5 x 123.7 um core, 45.6% at the floorplan, 50.9% routed | `make measure`, run `signoff-1` |
+| cells | about 48,000 | 26,565 synthesized, 37,748 routed (`CTL_DEPTH` = 12) | run `signoff-1` |
+| sign-off, both modes, SS and FF | SIGNOFF PASS | not signed off, see `signoff/pending` | run `signoff-1` |
 
-The commit of each figure is named in its run record under `runs/`.
+The commit and the figures of each run are in its record under `runs/`.
 
 ## State
 
-Closed: the specification, the interface description and the review table
-(`doc/`); two Murphi models of the link and of the transmit pipeline
-(`model/`); the full RTL with all 19 macros; the self-checking testbench,
-whose 12 runs pass in sign-off; mutants, which pass in sign-off; the flow
-through placement with scan flops stitched, with setup met at SS.
+The RTL is ready to freeze. Its last changes (the drain window after DOWN,
+the input registers on the free clock) are in, the bench passes all 12 runs,
+coverage is 100% of lines and 99.7% of branches, and every mutant of the
+default draw is caught (`runs/function_2.rst`). No RTL change is expected from
+the open items below, which are all in the layout, apart from the
+specification's open question on the up to 4 flits that a link loss in full
+traffic neither sends nor counts (verification plan).
 
-Open: clock tree, routing, GDS, the whole sign-off run in both modes and the
-project's own post-route scripts (scan shift simulation, four-state reset
-check, skew and insertion, hold-buffer share, SLVT share, idle-to-full power).
-Two mutants in the replay pointer's skip logic survive (`runs/function_1.rst`),
-and the four-state reset check cannot run in Icarus yet because of the
-concurrent assertions in four receive-side units. The design is not signed
-off. It holds about 28,000 cells against the
-estimate of 48,000, with `CTL_DEPTH` at the top of its range; nothing was
-added to reach the estimate.
+The block is routed to GDS with setup and hold met in both modes at both
+corners. It is not signed off. The open items stand in `signoff/pending` with
+their figures: the clock tree misses its insertion delay and skew limits after
+routing (`runs/route_1.rst`), 15 pins miss the slew limit at SS, and the GDS
+written from the DEF loses 5 short M2 wires. The design holds about 27,000
+synthesized cells against the estimate of 48,000, with `CTL_DEPTH` at the top
+of its range; nothing was added to reach the estimate.
 
 ## Use
 
@@ -59,11 +60,18 @@ added to reach the estimate.
 | `make place` | synthesis, floorplan, power grid, placement, scan swap and stitching |
 | `make early` | `signoff --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make route`, `make finish` | clock tree, routing, GDS |
-| `make signoff` | the whole sign-off on a rebuilt design |
+| `make route`, `make finish` | clock tree, routing, ECO round, fill, GDS |
+| `make handoff` | netlist, SPEF, LEF abstract, timing models and SDCs of the final block |
+| `make measure`, `make measure-check` | insertion delay, skew, hold-buffer share, SLVT share, utilization |
+| `make scan-sim`, `make reset-x`, `make power-ratio` | scan shift through every chain, four-state reset simulation, idle-to-full power |
+| `make signoff` | the whole sign-off on a rebuilt design, then the checks above with their failing inputs |
 | `.ci/run` | what CI runs |
+
+The project's own checks cover only what `signoff` does not measure, and each
+has a `-fails` target that feeds it a bad input and passes only when the check
+fails.
 
 Required tools: `signoff` (the sign-off command, which judges every check),
 Yosys with `read_slang`, OpenROAD, Verilator, KLayout, and the ASAP7 platform
-of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs `rumur`
-(Debian package).
+of OpenROAD-flow-scripts under `$FLOW_HOME`, and Icarus Verilog for the scan
+and reset simulations. `make model` also needs `rumur` (Debian package).
