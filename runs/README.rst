@@ -17,6 +17,7 @@ cts-1        9bf0571        clock tree   +4.6     0        +5.2      not run    
 route-1      93e1787        routed,      +4.5     0        -13.2     0          0        6,073      ``route_1.rst``
                             extracted
 signoff-1    851a91c        final, GDS   met      0        met       0          0        6,089      ``signoff_1.rst``
+signoff-2    fd8d6e5        final, GDS   +23.0    0        +3.4      0          0        6,089      ``signoff_1.rst``
 ============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
 
 Timing in the cts-1 and route-1 rows is the flow's own (placement estimates,

@@ -66,3 +66,40 @@ utilization, routed                 50.9% (46% at the floorplan)    reported
 standard-cell idle over full power  0.080 (1.90 mW over 23.71 mW,   at most 0.15
                                     TT, extracted wires)
 =================================== =============================== ================
+
+signoff-2
+---------
+
+The same command on the block rebuilt from the routed database with the ECO
+round fixed to save before extraction (commit "ECO round saves the routed
+database before extraction"; the round ran at 10 threads). It ran for 10
+minutes.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 31 s
+   PASS  crossings    6 of 6 items passed, 59 s
+   PASS  slack        39 of 39 items passed, 103 s
+   PASS  equiv        6 of 6 items passed, 118 s
+   PASS  routing      6 of 6 items passed, 313 s
+   PASS  gatesim      24 of 24 items passed, 520 s
+   FAIL  drc          3 of 4 items passed, 622 s
+           fail pending/gds/wires: nothing fails under the pending row clb:drc:gds/wires: remove the row
+   SIGNOFF FAIL clb (not signed off): 23 passed; failed: drc, lvs; open: ir, clocks, electrical
+
+With the router's patches kept, the routing rules, every DRC rule and LVS
+passed, and the 5 M2 wires missing from the GDS were patches as well. drc and
+lvs failed only on the pending rows written after signoff-1 for those wires,
+which are removed; the run was not repeated after that. Setup slack is 23.0 ps
+and hold slack 3.4 ps over both modes and corners, and the workload draws
+125.6 mW with the SRAM macros' estimates (``runs/signoff.csv``).
+
+Still open, in ``signoff/pending``: clock slew and port skew, the slew on
+the enables of cloned clock gates, and IR drop at the staging macro
+``g_dat_ram[2]`` (6.0% on VDD, 7.4% on VSS). The project's own checks on this
+database gave the same clock, cell and utilization figures as on signoff-1
+(insertion 423.4 ps, skew 140.8 ps at SS, hold buffers 7.0%, SLVT 4.5%), and
+``make scan-sim`` passed again.
+
+Not run from a clean checkout: the database of both runs was built stage by
+stage in one build folder, and ``make signoff`` as a whole has not been run.
