@@ -18,6 +18,9 @@ route-1      93e1787        routed,      +4.5     0        -13.2     0          
                             extracted
 signoff-1    851a91c        final, GDS   met      0        met       0          0        6,089      ``signoff_1.rst``
 signoff-2    fd8d6e5        final, GDS   +23.0    0        +3.4      0          0        6,089      ``signoff_1.rst``
+signoff-3    3172e34        clean        +23.0    0        +3.4      0          0        6,089      ``signoff_1.rst``
+                            checkout,
+                            GDS
 ============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
 
 Timing in the cts-1 and route-1 rows is the flow's own (placement estimates,

@@ -102,4 +102,30 @@ database gave the same clock, cell and utilization figures as on signoff-1
 ``make scan-sim`` passed again.
 
 Not run from a clean checkout: the database of both runs was built stage by
-stage in one build folder, and ``make signoff`` as a whole has not been run.
+stage in one build folder. signoff-3 did that.
+
+signoff-3
+---------
+
+``make signoff NUM_THREADS=8`` on a fresh clone of commit 3172e34, with an
+empty build folder: synthesis to GDS, then ``signoff run signoff/clb.toml``
+and every own check. It took 85 minutes in all (flow 55, sign-off 11, own
+checks 19). With no lock folder beside the clone, the ``lock`` check had
+nothing to compare.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 108 s
+   PASS  lvs          7 of 7 items passed, 160 s
+   PASS  routing      6 of 6 items passed, 395 s
+   PASS  drc          3 of 3 items passed, 489 s
+   OPEN  electrical   11 of 13 items passed, 107 s
+   OPEN  ir           0 of 2 items passed, 512 s
+   OPEN  clocks       11 of 16 items passed, 650 s
+   SIGNOFF OPEN clb (not signed off): 25 passed; open: ir, clocks, electrical
+
+Every figure equals signoff-2's (setup +23.0 ps, hold +3.4 ps, 125.6 mW, the
+same misses), so the flow rebuilt the same block from committed files. Of the
+own checks, scan-sim, reset-x, measure, power-ratio and each one's run on a
+bad input passed. ``make measure-check`` failed on the clock insertion delay
+and skew, which are open in ``signoff/pending``.
