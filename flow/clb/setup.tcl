@@ -24,10 +24,12 @@ set pdn_rail_layers {M1 M2}
 set pdn_strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set pdn_strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 0.5}
 set pdn_strap_m7 {width 0.544 spacing 0.256 pitch 21.6 offset 2.0}
-set pdn_strap_m8 {width 1.6 spacing 2.4 pitch 20.0 offset 5.0}
+# M8 spreads the current sideways from the M9 bump straps, up to 40 um at the east edge,
+# so it is nearly as dense as the 1.0 um spacing of wide M8 allows
+set pdn_strap_m8 {width 1.6 spacing 1.2 pitch 5.6 offset 2.0}
 set pdn_strap_m9 {width 1.6 spacing 18.4 pitch 40.0 offset 10.0}
-set pdn_replay_m8 {width 1.6 spacing 2.4 pitch 10.0 offset 2.0}
-set pdn_dense_macros {fakeram_256x128}
+set pdn_macro_m5 {width 0.12 spacing 1.23 pitch 2.7 offset 0.6}
+set pdn_macro_m7 {width 0.544 spacing 1.456 pitch 4.0 offset 0.7}
 
 # placement
 set place_density 0.60

@@ -27,23 +27,19 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The replay row draws most of the macro power, so it gets M8 straps at twice the density
-define_pdn_grid -name replay -voltage_domains CORE -macro -cells $pdn_dense_macros -grid_over_boundary -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid replay -layer M8 -width [dict get $pdn_replay_m8 width] -spacing [dict get $pdn_replay_m8 spacing] \
-    -pitch [dict get $pdn_replay_m8 pitch] -offset [dict get $pdn_replay_m8 offset]
-add_pdn_connect -grid replay -layers {M4 M5}
-add_pdn_connect -grid replay -layers {M7 M8}
-add_pdn_connect -grid replay -layers {M8 M9} -cut_pitch 0.114
-
-# Macro supply pins are M4 bars, reached by the M5 straps that cross them
-set other_macros {}
-foreach master $macro_masters {
-    if {$master ni $pdn_dense_macros} {
-        lappend other_macros $master
-    }
+# Every macro gets M5 and M7 straps of its own. The core pitches leave one or two M5 straps
+# of a net over an 8.36 um register file and often no M7, so its current would cross up to
+# 11 um of M6. There is no halo, because the queue and staging macros abut in pairs and a
+# halo around one macro cuts the straps of its neighbour.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -grid_over_boundary -halo {0 0 0 0}
+foreach {layer strap} [list M5 $pdn_macro_m5 M7 $pdn_macro_m7] {
+    add_pdn_stripe -grid macros -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+        -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $other_macros -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
