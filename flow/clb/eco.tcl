@@ -18,13 +18,16 @@ report_stage 5_2_route
 
 # A round runs only where the extracted block misses, because each one reroutes. Extraction
 # drops the router's patches from the database, so the routed database is copied, not saved.
-if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
-    puts "eco: setup and hold met on the extracted block, no round"
+set slew_violations [sta::max_slew_violation_count]
+puts "eco: [format %.1f [expr {[sta::worst_slack -max] * 1e12}]] ps setup, [format %.1f [expr {[sta::worst_slack -min] * 1e12}]] ps hold, $slew_violations slew violations"
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $slew_violations == 0} {
+    puts "eco: timing and slew met on the extracted block, no round"
     file copy -force $out/5_2_route.odb $out/5_3_eco.odb
     exit
 }
 
 eco_begin
+repair_design -slew_margin $slew_margin_percent
 repair_timing -setup -setup_margin $setup_margin_ps -verbose
 unset_dont_use $kit_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -verbose

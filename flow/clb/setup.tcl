@@ -62,5 +62,6 @@ set cts_cluster_diameter 40
 
 # timing repair
 set setup_margin_ps 20
+set slew_margin_percent 15
 set hold_margin_ps 10
 set hold_buffer_percent 25

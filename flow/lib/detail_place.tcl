@@ -8,7 +8,7 @@ set_wire_parasitics
 set_dont_use $kit_dont_use
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin_percent
 repair_timing -setup -setup_margin $setup_margin_ps -verbose
 
 detailed_placement

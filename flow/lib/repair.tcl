@@ -2,7 +2,7 @@
 
 proc repair_block {stage} {
     estimate_parasitics $::parasitics_source
-    repair_design
+    repair_design -slew_margin $::slew_margin_percent
     repair_timing -setup -setup_margin $::setup_margin_ps -repair_tns 100 -verbose
     unset_dont_use $::kit_hold_cells
     repair_timing -hold -hold_margin $::hold_margin_ps -max_buffer_percent $::hold_buffer_percent -verbose
