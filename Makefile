@@ -55,7 +55,7 @@ $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.stamp
 	$(OPENROAD) -log $(BUILD)/3_1_global_place.log flow/lib/global_place.tcl
 
 $(BUILD)/3_2_scan.stamp: $(BUILD)/3_1_global_place.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/scan.tcl flow/$(DESIGN)/clock_leaves.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/scan.tcl flow/$(DESIGN)/clock_leaves.tcl flow/$(DESIGN)/clock_groups.tcl
 $(BUILD)/3_2_scan.odb: $(BUILD)/3_2_scan.stamp
 	$(OPENROAD) -log $(BUILD)/3_2_scan.log flow/lib/scan.tcl
 
@@ -65,12 +65,12 @@ $(BUILD)/3_3_place.odb: $(BUILD)/3_3_place.stamp
 	$(OPENROAD) -log $(BUILD)/3_3_place.log flow/lib/detail_place.tcl
 
 $(BUILD)/4_1_cts.stamp: $(BUILD)/3_3_place.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl -- $(NUM_THREADS)
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/clock_groups.tcl flow/$(DESIGN)/clock_balance.tcl -- $(NUM_THREADS)
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.stamp
 	$(OPENROAD) -log $(BUILD)/4_1_cts.log flow/lib/cts.tcl
 
 $(BUILD)/4_cts.stamp: $(BUILD)/4_1_cts.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/cts_repair.tcl flow/lib/repair.tcl -- $(NUM_THREADS)
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/cts_repair.tcl flow/lib/repair.tcl $(wildcard flow/$(DESIGN)/cts_repair.tcl) flow/$(DESIGN)/clock_balance.tcl -- $(NUM_THREADS)
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 	$(OPENROAD) -log $(BUILD)/4_cts.log flow/lib/cts_repair.tcl
 

@@ -571,14 +571,26 @@ Clock tree
 
 Every flop sits exactly one leaf cell below a buffer tree. The leaf is a
 synthesis clock gate for an enabled register, or a leaf buffer for the rest.
-The flow clones each synthesis gate so that every copy drives one placement
-cluster of at most 16 flops, with no buffer below it, and gives the flops that
-hang straight on a tree net leaf buffers of the same size of cluster. Four
-trees then start from a buffer at the ``clk`` port: one below each branch gate
-and one below a root buffer of the ungated registers. The tree builder
-balances each tree on its own, and the flow delays the roots of the early
-trees by chains of buffers until the mean arrival at their flops meets that of
-the latest tree (the transmit tree, with about 5,000 flops).
+The flow clones each synthesis gate so that every copy drives at most 16 flops
+that lie within a box of 20 um half perimeter, with no buffer below it, and
+gives the flops that hang straight on a tree net leaf buffers of the same kind.
+A leaf net drives flops, so the router takes it on the lowest signal layers,
+and a wide one is slow even with few flops. The width bound roughly doubles
+the number of leaves (about 1,040 against 460).
+
+Four trees start from a buffer at the ``clk`` port: one below each branch gate
+and one below a root buffer of the ungated registers. Each tree net first gets
+cluster buffers, each driving at most 8 leaf cells within 20 um, and the tree
+builder then builds its tree over the cluster buffers. The tree builder
+clusters the sinks of its largest tree only, and below the others it left
+last-level nets of up to 20 leaf cells over 60 um.
+
+The trees differ in depth. The flow delays the roots of the early ones by
+chains of buffers, so that the middle of each tree's spread of arrivals (2nd
+to 98th percentile) meets that of the latest tree. This is done twice: once on
+the placement estimate when the tree is built, and again after the repair on a
+global route of the block, because the placement estimate takes every clock
+wire on M5 while the leaf nets are routed lower.
 
 The SRAM clock pins are taken off the tree before it is built, because the
 tree builder would put them on a macro tree of their own and delay the

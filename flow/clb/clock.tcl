@@ -2,6 +2,8 @@
 # of the RTL and one below the root of the ungated registers. The leaf cells below them are
 # built with the scan chains.
 
+source $::env(BLOCK_DIR)/clock_groups.tcl
+
 set block [ord::get_db_block]
 
 # The tree builder puts SRAM clock pins on a macro tree of their own and delays the register
@@ -22,12 +24,6 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $macro_clock_pins] SRAM clock pins taken off their nets"
 
-proc new_clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    return $net
-}
-
 # Branch gates
 set branch_master [[ord::get_db] findMaster $cts_branch_gate]
 set branch_gates {}
@@ -39,21 +35,44 @@ foreach name {u_gate_tx.u_icg u_gate_rx.u_icg u_gate_queue.u_icg} {
     $gate swapMaster $branch_master
     lappend branch_gates $gate
 }
-set ungated_root [$block findInst clkbuf_ungated]
-set tree_roots [concat $ungated_root $branch_gates]
 set tree_nets [list [$block findNet clk_ungated] [$block findNet clkbuf_port_reg_clk_net]]
 foreach gate $branch_gates {
     lappend tree_nets [[$gate findITerm GCLK] getNet]
 }
 
-# Only the tree nets get a tree; each leaf cell drives its cluster directly
+# Cluster buffers. The tree builder clusters the sinks of its largest tree only, and below the
+# others it left last-level nets of up to 20 leaf cells over 60 um. So each tree net first gets
+# buffers that drive a few leaf cells close together, and the tree is built over them.
+set cluster_master [[ord::get_db] findMaster $cts_cluster_buffer]
+set cluster_span [expr {round($cts_cluster_diameter * [$block getDbUnitsPerMicron])}]
+set clusters 0
+foreach net $tree_nets {
+    if {[$net getName] eq "clkbuf_port_reg_clk_net"} {
+        continue
+    }
+    set groups [split_sinks [sink_list $net] $cts_cluster_size $cluster_span]
+    if {[llength $groups] < 2} {
+        continue
+    }
+    foreach group $groups {
+        set buffer [odb::dbInst_create $block $cluster_master "clkcluster_$clusters"]
+        set output [new_clock_net "clkcluster_${clusters}_net"]
+        foreach sink $group {
+            [lindex $sink 0] connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        place_at_centre $buffer $group
+        incr clusters
+    }
+}
+puts "clock: $clusters cluster buffers, at most $cts_cluster_size leaf cells within $cts_cluster_diameter um each"
+
+# Only the tree nets get a tree; each leaf cell drives its flops directly
 clock_tree_synthesis \
     -clk_nets [lmap net $tree_nets {$net getName}] \
     -buf_list $cts_buffers \
     -root_buf [lindex $cts_buffers 0] \
-    -sink_clustering_enable \
-    -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
     -repair_clock_nets
 
 
@@ -139,65 +158,12 @@ dict for {key pins} $groups {
 }
 repair_clock_nets
 
-# The four trees differ in depth. Delay the roots of the early ones by a chain of buffers,
-# so that the mean arrival at their flops meets that of the latest tree.
-proc tree_flop_pins {root} {
-    set pins {}
-    set queue [list [[$root findITerm [expr {[string match ICG* [[$root getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(SDF|DFF)} $master]} {
-                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-            } elseif {[regexp {^(BUF|ICG)} $master]} {
-                set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-                if {[$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
-                }
-            }
-        }
-    }
-    return $pins
-}
-
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    return [expr {$total / max([llength $pins], 1)}]
-}
-
+# The four trees differ in depth. Delay the roots of the early ones, so that their spread of
+# arrivals is centred on that of the latest tree. The global routes set them again after
+# the repair.
+source $::env(BLOCK_DIR)/clock_balance.tcl
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set latest 0.0
-foreach root $tree_roots {
-    set tree_pins($root) [tree_flop_pins $root]
-    set arrival($root) [mean_arrival $tree_pins($root)]
-    set latest [expr {max($latest, $arrival($root))}]
-}
-set delay_master [[ord::get_db] findMaster $cts_delay_buffer]
-foreach root $tree_roots {
-    set stages [expr {int(round(($latest - $arrival($root)) / $cts_delay_buffer_ps))}]
-    puts [format "clock: tree of %s, mean arrival %.1f ps, %d delay buffers" [$root getName] $arrival($root) $stages]
-    lassign [$root getLocation] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set input [$root findITerm [expr {[string match ICG* [[$root getMaster] getName]] ? "CLK" : "A"}]]
-        set name "clkdelay_[$root getName]_$stage"
-        set buffer [odb::dbInst_create $block $delay_master $name]
-        set net [new_clock_net ${name}_net]
-        [$buffer findITerm A] connect [$input getNet]
-        [$buffer findITerm Y] connect $net
-        $input connect $net
-        $buffer setLocation [expr {$x - 1000 * ($stage + 1)}] $y
-        $buffer setPlacementStatus PLACED
-    }
-}
+balance_clock_roots
 estimate_parasitics -placement
-foreach root $tree_roots {
-    puts [format "clock: tree of %s, mean arrival %.1f ps after delay" [$root getName] [mean_arrival $tree_pins($root)]]
-}
+report_clock_roots

@@ -2,50 +2,10 @@
 # leaf cell below a buffer tree: a synthesis clock gate for enabled registers, else a leaf
 # buffer. The chains are then stitched leaf by leaf, so that neighbours in a chain share a leaf.
 
+source $::env(BLOCK_DIR)/clock_groups.tcl
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-
-# Split a list of {iterm x y} into groups of at most limit, by halving the longer side
-proc split_sinks {sinks limit} {
-    set count [llength $sinks]
-    if {$count <= $limit} {
-        return [list $sinks]
-    }
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-    set groups [expr {($count + $limit - 1) / $limit}]
-    set cut [expr {$count * ($groups / 2) / $groups}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-                   [split_sinks [lrange $sorted $cut end] $limit]]
-}
-
-proc sink_list {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend sinks [list $iterm $x $y]
-        }
-    }
-    return $sinks
-}
-
-proc place_at_centroid {inst group} {
-    set xs [lmap sink $group {lindex $sink 1}]
-    set ys [lmap sink $group {lindex $sink 2}]
-    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-                      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    $inst setPlacementStatus PLACED
-}
-
-proc new_clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    return $net
-}
 
 # Put a cell of the given master between a net and all its present sinks
 proc drive_sinks_through {net master name} {
@@ -77,6 +37,7 @@ foreach name {u_gate_tx.u_icg u_gate_rx.u_icg u_gate_queue.u_icg} {
 # or three buffer levels below each of them. Each gate is cloned so that every copy drives
 # one placement cluster of flops directly, which takes those levels out of the insertion delay.
 set leaf_master [[ord::get_db] findMaster $cts_leaf_gate]
+set leaf_span [expr {round($cts_leaf_span * [$block getDbUnitsPerMicron])}]
 set leaf_nets {}
 set clones 0
 foreach gate [$block getInsts] {
@@ -86,7 +47,7 @@ foreach gate [$block getInsts] {
     set gated [[$gate findITerm GCLK] getNet]
     $gate swapMaster $leaf_master
     set index 0
-    foreach group [split_sinks [sink_list $gated] $cts_leaf_sinks] {
+    foreach group [split_sinks [sink_list $gated] $cts_leaf_sinks $leaf_span] {
         if {$index == 0} {
             set leaf $gate
             lappend leaf_nets $gated
@@ -107,7 +68,7 @@ foreach gate [$block getInsts] {
         incr index
     }
 }
-puts "clock: $clones clones of synthesis clock gates, at most $cts_leaf_sinks flops each"
+puts "clock: $clones clones of synthesis clock gates, at most $cts_leaf_sinks flops within $cts_leaf_span um each"
 
 # Port buffers, so that the driver outside sees one pin and not the wire to the tree
 set port_master [[ord::get_db] findMaster $cts_port_buffer]
@@ -153,7 +114,7 @@ foreach net $tree_nets {
             lappend flops $sink
         }
     }
-    foreach group [split_sinks $flops $cts_leaf_sinks] {
+    foreach group [split_sinks $flops $cts_leaf_sinks $leaf_span] {
         if {![llength $group]} {
             continue
         }

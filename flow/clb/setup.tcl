@@ -47,7 +47,6 @@ set scan_enable_buffer BUFx4f_ASAP7_75t_L
 set scan_enable_leaf 32
 
 # clock tree
-set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts_wire_layer M5
 set cts_branch_gate ICGx5_ASAP7_75t_L
 set cts_macro_buffer BUFx12f_ASAP7_75t_L
@@ -55,10 +54,13 @@ set cts_leaf_gate ICGx5_ASAP7_75t_L
 set cts_port_buffer BUFx12f_ASAP7_75t_L
 set cts_leaf_buffer BUFx6f_ASAP7_75t_L
 set cts_leaf_sinks 16
+set cts_leaf_span 20
 set cts_delay_buffer BUFx4f_ASAP7_75t_L
-set cts_delay_buffer_ps 20
-set cts_cluster_size 12
-set cts_cluster_diameter 40
+set cts_delay_buffer_ps 25
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set cts_cluster_buffer BUFx12f_ASAP7_75t_L
+set cts_cluster_size 8
+set cts_cluster_diameter 20
 
 # timing repair
 set setup_margin_ps 20

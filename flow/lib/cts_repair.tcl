@@ -11,6 +11,11 @@ set_dont_use $kit_dont_use
 
 set parasitics_source -placement
 repair_block 4_cts
+
+# block's own step on the repaired tree
+if {[file exists $::env(BLOCK_DIR)/cts_repair.tcl]} {
+    source $::env(BLOCK_DIR)/cts_repair.tcl
+}
 report_clock_skew > $out/4_cts.skew.rpt
 report_clock_latency > $out/4_cts.latency.rpt
 save_stage 4_cts
