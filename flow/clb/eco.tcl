@@ -18,9 +18,15 @@ report_stage 5_2_route
 
 # A round runs only where the extracted block misses, because each one reroutes. Extraction
 # drops the router's patches from the database, so the routed database is copied, not saved.
-set slew_violations [sta::max_slew_violation_count]
-puts "eco: [format %.1f [expr {[sta::worst_slack -max] * 1e12}]] ps setup, [format %.1f [expr {[sta::worst_slack -min] * 1e12}]] ps hold, $slew_violations slew violations"
-if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $slew_violations == 0} {
+# Slew counts as missed within the repair's margin, so that sign-off's own extraction, which
+# differs from this one, finds none over the limit.
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set slew [sta::max_slew_check_slack]
+set slew_floor [expr {$slew_margin_percent / 100.0 * [sta::max_slew_check_limit]}]
+puts [format "eco: %.1f ps setup, %.1f ps hold, %.1f ps slew slack against a margin of %.1f ps" \
+          $setup $hold $slew $slew_floor]
+if {$setup >= 0 && $hold >= 0 && $slew >= $slew_floor} {
     puts "eco: timing and slew met on the extracted block, no round"
     file copy -force $out/5_2_route.odb $out/5_3_eco.odb
     exit
