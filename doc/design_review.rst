@@ -35,7 +35,8 @@ R7   Mesh router credits survive a core reset or FAILED,   medium   the router's
      so the router can hold 16 credits.                             (integration rule); FAILED still accepts and      ``test=resets``
                                                                     drops flits sent against earlier credits
 R8   Static IR drop over 3% if each bump is one source     medium   bumps on a 40 um pitch, given as points along     sign-off ``ir`` check on the
-     point.                                                         the M9 straps; denser straps over the replay row  routed design
+     point.                                                         the M9 straps; own M5 and M7 straps over every    routed design
+                                                                    macro and M8 at a 5.6 um pitch
 ==== ===================================================== ======== ================================================= ===============================
 
 Second reading of the plan

@@ -20,7 +20,8 @@ interface                                        edge         note
 ================================================ ============ ========================================
 
 Signals use M1 to M7. The supply mesh is on M8 and M9 and takes the chiplet's
-bumps on a 40 um pitch per rail.
+bumps on a 40 um pitch per rail. The block's supply pins are its M9
+straps, full height, six per rail, with VDD and VSS alternating every 20 um.
 
 Clocks and resets
 -----------------

@@ -576,7 +576,7 @@ that lie within a box of 20 um half perimeter, with no buffer below it, and
 gives the flops that hang straight on a tree net leaf buffers of the same kind.
 A leaf net drives flops, so the router takes it on the lowest signal layers,
 and a wide one is slow even with few flops. The width bound roughly doubles
-the number of leaves (about 1,040 against 460).
+the number of leaves (about 1,100 against 520).
 
 Four trees start from a buffer at the ``clk`` port: one below each branch gate
 and one below a root buffer of the ungated registers. Each tree net first gets
@@ -600,9 +600,9 @@ a flop. ``reg_clk`` has a tree of its own in the same form.
 
 The scan chains are stitched leaf by leaf (see Scan), so that a shift path
 joins two flops of one leaf wherever it can. A chain then crosses from one
-leaf to the next about once in 16 flops, and the hold repair on shift paths
-stays small (57 shift paths missed hold before repair, against about 2,300
-with chains stitched by placement alone).
+leaf to the next about once in 8 flops. With leaves of up to 16 flops and no
+width bound (run cts-1), 57 shift paths missed hold before repair, against
+about 2,300 with chains stitched by placement alone.
 
 Scan
 ~~~~
@@ -649,9 +649,14 @@ pins are 24 nm squares that the router reaches only where an M4 and an M5
 track cross them, so each replay macro is placed with its pin edge on the
 track grid (48 nm pitch). The replay row therefore stands 24 nm above the
 south edge, and the two macros of a pair stand 40 nm apart. Signals
-route on M1 to M7. The power grid runs from the M1 rails through straps over
-the macros to an M8 and M9 mesh, denser over the replay row. The macros alone
-draw about 60 mW (5, 3 and 2 mW per 256x128, 128x64 and 64x64 macro).
+route on M1 to M7. The power grid runs from the M1 and M2 rails through M5
+to M7 straps to an M8 and M9 mesh, with six M9 straps per rail on a 40 um
+pitch as the block's supply pins. Every macro has M5 and M7 straps of its
+own (2.7 um and 4 um pitch) over its M4 supply bars, because the core pitches
+leave one or two M5 straps and often no M7 over an 8.36 um register file, and
+its current would then cross M6. M8 runs at a 5.6 um pitch and carries power
+only. The macros alone draw about 60 mW (5, 3 and 2 mW per 256x128, 128x64
+and 64x64 macro).
 
 Unit boundaries
 ---------------

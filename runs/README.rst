@@ -21,6 +21,11 @@ signoff-2    fd8d6e5        final, GDS   +23.0    0        +3.4      0          
 signoff-3    3172e34        clean        +23.0    0        +3.4      0          0        6,089      ``signoff_1.rst``
                             checkout,
                             GDS
+clock-2      see record     global route +0.2 to  0        met       0          not run  see record ``clock_2.rst``
+                                         +6.6
+signoff-4    76b277d        final, GDS   +3.6     0        +7.9      0          0        6,353      ``signoff_1.rst``
+signoff-5    76b277d        final, GDS   +3.6     0        +7.9      0          0        6,353      ``signoff_1.rst``
+                            (PASS)
 ============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
 
 Timing in the cts-1 and route-1 rows is the flow's own (placement estimates,

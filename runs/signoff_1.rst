@@ -129,3 +129,101 @@ same misses), so the flow rebuilt the same block from committed files. Of the
 own checks, scan-sim, reset-x, measure, power-ratio and each one's run on a
 bad input passed. ``make measure-check`` failed on the clock insertion delay
 and skew, which are open in ``signoff/pending``.
+
+signoff-4
+---------
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in the working build
+folder after three flow changes: the clock tree of ``clock_2.rst`` (bounded
+leaves, cluster buffers, balance on global routes), the power grid with M5 and
+M7 straps of their own over every macro and M8 at a 5.6 um pitch, and slew
+repair with a 15% margin. Every stage reran from synthesis at commit
+c079217. That run stopped at the end of the ECO round, because the round's
+script was edited while it ran (the decision's print and slew test, commit
+76b277d), so a second ``make signoff`` reran the round from the routed
+database and went on from there. The database is therefore that of 76b277d. The ECO round ran because hold missed by 15.1 ps
+on the flow's extraction (``eco: 22.2 ps setup, -15.1 ps hold, 2.1 ps slew
+slack against a margin of 48.0 ps``), and added 122 hold buffers.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 91 s
+   FAIL  electrical   13 of 14 items passed, 89 s
+           fail pending/slew/*: nothing fails under the pending row clb:electrical:slew/*: remove the row
+   FAIL  ir           2 of 3 items passed, 356 s
+           fail pending/drop/*: nothing fails under the pending row clb:ir:drop/*: remove the row
+   FAIL  clocks       16 of 18 items passed, 566 s
+           fail pending/slew/*: nothing fails under the pending row clb:clocks:slew/*: remove the row
+           fail pending/port_skew/*: nothing fails under the pending row clb:clocks:port_skew/*: remove the row
+   SIGNOFF FAIL clb (not signed off): 25 passed; failed: ir, clocks, electrical; ...
+
+Every check that was open now passed, and the run failed only on the four
+pending rows that had stood for them, which were then removed.
+
+====================================== ================= =================
+figure                                 signoff-2         signoff-4
+====================================== ================= =================
+setup slack, worst (func, SS)          +23.0 ps          +3.6 ps
+hold slack, worst (FF)                 +3.4 ps           +7.9 ps
+signal slew, worst at SS               0.349 ns          0.310 ns
+                                       (15 pins over)    (limit 0.32 ns)
+clock slew at TT, worst                220.5 ps          31.4 ps
+port registers off the mean arrival    65.6 ps           32.8 ps
+static IR drop, VDD                    6.05%             2.03%
+static IR drop, VSS                    7.41%             2.35%
+power, workload, TT (SRAM estimates)   125.6 mW          127.3 mW
+cell area                              6,089 um2         6,353 um2
+routed cells                           37,748            38,771
+====================================== ================= =================
+
+The IR figures count six M9 straps per rail as sources, against seven before:
+the old grid of the replay row had left one short strap per rail at the east
+edge, and the new grid has none. The deck's unjudged markers rose from 29,709
+in 15 rules to 47,719 in 16, all in rule classes that sign-off does not judge.
+
+The project's own checks on this database:
+
+=================================== =============================== ================
+check                               result                          limit
+=================================== =============================== ================
+``make scan-sim``                   pass, 17 chains of 77 to 518    every chain
+                                    flops, 1,292 cycles shifted
+``make reset-x``                    pass                            no control output
+                                                                    unknown after reset
+insertion delay, SS, flops          345.7 ps                        350 ps
+insertion delay with SRAM pins      362.6 ps, estimate, missed      350 ps
+skew, flops, SS (FF)                69.1 ps (55.4 ps)               80 ps
+skew with SRAM pins, SS (FF)        86.1 ps (67.5 ps), estimate,    80 ps
+                                    missed at SS
+hold-buffer share of cell area      7.0% (4,346 cells, 442 um2)     under 10%
+SLVT share of cells                 4.3%                            at most 35%
+utilization, routed                 51.7% (46% at the floorplan)    reported
+standard-cell idle over full power  0.091 (2.41 mW over 26.45 mW,   at most 0.15
+                                    TT, extracted wires)
+=================================== =============================== ================
+
+The clock tree's share of the standard-cell power rose with the doubled
+leaves and the cluster buffers, from 1.0 to 1.5 mW idle and from 4.8 to
+7.6 mW at full load. Every own check and its run on a bad input passed,
+apart from ``make measure-check``, which failed on the two SRAM-inclusive
+clock figures above.
+
+signoff-5
+---------
+
+``signoff run signoff/clb.toml --record`` on the same database with the four
+stale pending rows removed. It ran for 10 minutes.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 111 s
+   PASS  electrical   13 of 13 items passed, 107 s
+   PASS  drc          3 of 3 items passed, 446 s
+   PASS  ir           2 of 2 items passed, 448 s
+   PASS  clocks       16 of 16 items passed, 612 s
+   SIGNOFF PASS clb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds its figures. The block is signed off by the
+sign-off command. Two of the project's own targets stay open in
+``signoff/pending``: the clock insertion delay and skew with the SRAM clock
+pins counted (``clock_2.rst``).

@@ -21,17 +21,18 @@ queues in the north-west band. `runs/clb_place.png` shows the placement.
 | throughput, frames per cycle each way | 1.0 | 1.0 tx, 1.0 rx | bench run `test=workload`, `signoff --only bench` |
 | latency CHI input register to PHY | at most 6 cycles | 5 | bench run `test=latency` |
 | latency PHY to CHI output | at most 7 cycles | 6 | bench run `test=latency` |
-| setup and hold, func and shift, SS and FF, extracted | slack not negative | met, setup +23.0 ps, hold +3.4 ps, 39 of 39 items | sign-off run `signoff-2` |
-| insertion delay at SS | at most 350 ps | 423 ps, missed | `make measure`, run `signoff-2` |
-| skew at SS (FF) | at most 80 ps | 141 ps (126 ps), missed; SRAM pins add nothing (estimate) | `make measure`, run `signoff-2` |
-| hold buffers | under 10% of cell area | 7.0% | `make measure`, run `signoff-2` |
-| SLVT share | at most 35% of cells | 4.5% | `make measure`, run `signoff-2` |
-| idle power over full load, standard cells | at most 15% | 8.0% (1.90 over 23.71 mW at TT) | `make power-ratio`, run `signoff-2` |
-| outline and utilization | 2:1, 46% at the floorplan | 249.5 x 123.7 um core, 45.6% at the floorplan, 50.9% routed | `make measure`, run `signoff-2` |
-| cells | about 48,000 | 28,491 synthesized (26,565 logic), 37,748 routed (`CTL_DEPTH` = 12) | run `signoff-2` |
-| routing, DRC, LVS, equivalence, gate-level bench | pass | pass | run `signoff-2` |
-| static IR drop | at most 3% per rail | 6.0% VDD, 7.4% VSS, missed | run `signoff-2` |
-| sign-off, both modes, SS and FF | SIGNOFF PASS | not signed off, see `signoff/pending` | run `signoff-2` |
+| setup and hold, func and shift, SS and FF, extracted | slack not negative | met, setup +3.6 ps, hold +7.9 ps, 39 of 39 items | sign-off run `signoff-5` |
+| insertion delay at SS | at most 350 ps | 345.7 ps over the flops; 362.6 ps with the SRAM clock pins (estimate), missed | `make measure`, run `signoff-4` |
+| skew at SS (FF) | at most 80 ps | 69.1 ps (55.4 ps) over the flops; 86.1 ps (67.5 ps) with the SRAM clock pins (estimate), missed at SS | `make measure`, run `signoff-4` |
+| hold buffers | under 10% of cell area | 7.0% | `make measure`, run `signoff-4` |
+| SLVT share | at most 35% of cells | 4.3% | `make measure`, run `signoff-4` |
+| idle power over full load, standard cells | at most 15% | 9.1% (2.41 over 26.45 mW at TT) | `make power-ratio`, run `signoff-4` |
+| outline and utilization | 2:1, 46% at the floorplan | 249.5 x 123.7 um core, 45.6% at the floorplan, 51.7% routed | `make measure`, run `signoff-4` |
+| cells | about 48,000 | 28,491 synthesized (26,565 logic), 38,771 routed (`CTL_DEPTH` = 12) | run `signoff-5` |
+| routing, DRC, LVS, equivalence, gate-level bench | pass | pass | run `signoff-5` |
+| static IR drop | at most 3% per rail | 2.0% VDD, 2.3% VSS | run `signoff-5` |
+| clock slew at TT, port registers off the mean arrival | at most 60 ps, at most 50 ps | 31.4 ps, 32.8 ps | run `signoff-5` |
+| sign-off, both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run `signoff-5` |
 
 The commit and the figures of each run are in its record under `runs/`.
 
@@ -45,14 +46,16 @@ the open items below, which are all in the layout, apart from the
 specification's open question on the up to 4 flits that a link loss in full
 traffic neither sends nor counts (verification plan).
 
-The block is routed to GDS with setup and hold met in both modes at both
-corners, and routing, DRC, LVS, equivalence and the gate-level bench pass. It
-is not signed off. The open items stand in `signoff/pending` with their
-figures: the clock tree misses its insertion delay, skew, clock slew and port
-skew limits after routing (`runs/route_1.rst`), 15 pins miss the slew limit at
-SS, and the static IR drop at one staging macro is twice its limit. The design holds about 27,000
-synthesized cells against the estimate of 48,000, with `CTL_DEPTH` at the top
-of its range; nothing was added to reach the estimate.
+The block is routed to GDS and signed off: `signoff run` gives SIGNOFF PASS
+on every check in both modes at the SS, TT and FF corners (run `signoff-5`,
+`runs/signoff_1.rst`), and `make signoff` rebuilds it from a clean checkout
+(run `signoff-3`, on the previous flow). Two of the project's own targets stay
+open in `signoff/pending`: with the SRAM clock pins counted, the clock
+insertion delay is 362.6 ps against 350 and the skew 86.1 ps against 80 at SS.
+The flops alone meet both (345.7 ps, 69.1 ps), and the SRAM figures are
+estimates on typical-only views (`runs/clock_2.rst`). The design holds about
+27,000 synthesized cells against the estimate of 48,000, with `CTL_DEPTH` at
+the top of its range; nothing was added to reach the estimate.
 
 ## Use
 
