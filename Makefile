@@ -90,7 +90,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/$(DESIGN)/eco.tcl
 
 $(BUILD)/6_final.stamp: $(BUILD)/5_3_eco.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/finish.tcl $(wildcard flow/$(DESIGN)/finish.tcl)
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/finish.tcl
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	$(OPENROAD) -log $(BUILD)/6_final.log flow/lib/finish.tcl
 

@@ -4,11 +4,6 @@ source $::env(FLOW_LIB)/common.tcl
 
 open_stage 5_3_eco
 
-# block's own step on the routed block
-if {[file exists $::env(BLOCK_DIR)/finish.tcl]} {
-    source $::env(BLOCK_DIR)/finish.tcl
-}
-
 filler_placement $kit_fill_cells
 global_connect
 check_placement -verbose
