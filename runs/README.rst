@@ -26,6 +26,9 @@ clock-2      see record     global route +0.2 to  0        met       0          
 signoff-4    76b277d        final, GDS   +3.6     0        +7.9      0          0        6,353      ``signoff_1.rst``
 signoff-5    76b277d        final, GDS   +3.6     0        +7.9      0          0        6,353      ``signoff_1.rst``
                             (PASS)
+signoff-6    016e121        final, GDS   +21.1    0        -0.7      0          0        6,348      ``signoff_1.rst``
+                            (hold FAIL,
+                            not kept)
 ============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
 
 Timing in the cts-1 and route-1 rows is the flow's own (placement estimates,

@@ -109,9 +109,33 @@ pass. With the SRAM clock pins counted the block still misses by 12.6 ps and
 6.1 ps. Each SRAM clock buffer hangs one cell below a cluster buffer, like a
 leaf clock gate, but it drives two macro clock pins and comes 40 to 48 ps
 after that net, against 36 to 40 ps for a leaf gate. The latest,
-``u_rx_queue.g_dat[4]`` at 362.6 ps, also sits under a late cluster. Feeding
-the late SRAM buffers from the net one level up would move them about 40 ps
-earlier. That was not tried.
+``u_rx_queue.g_dat[4]`` at 362.6 ps, also sits under a late cluster. 
+
+SRAM clock feed (signoff-6)
+---------------------------
+
+The ECO round was then given a step that feeds each SRAM clock buffer whose
+macro came within 10 ps of the latest flop from the net ahead of its cluster
+buffer (commit 016e121). It moved 8 of the 19 buffers, and ``make measure``
+met every clock figure with the SRAM pins counted:
+
+=================================== ============ ============ ========
+figure                              signoff-4    signoff-6    limit
+=================================== ============ ============ ========
+insertion delay with SRAM pins, SS  362.6 ps     343.0 ps     350 ps
+skew with SRAM pins, SS (FF)        86.1 ps      66.7 ps      80 ps
+                                    (67.5 ps)    (55.6 ps)
+=================================== ============ ============ ========
+
+But the round reroutes the whole block, and after it sign-off's ``slack``
+check failed hold at FF in both modes by 0.7 ps on 3 endpoints (from
+``in_ctl_flit[303]`` through one inverter to ``g_ctl_queue[2]`` entries of
+the transmit stage). The flow's own extraction read -0.6 ps there. A swap of
+the 4 drivers within 3 ps of hold to their LVT flavours, tried on that
+database, made the flow read -4.2 ps at another endpoint, which was not
+explained. Both changes were taken out again, so the committed flow builds
+the block of signoff-5. A hold margin for the round's reroute, or a second
+hold pass on the extracted block, is the next step.
 
 Not tried either: double-width wires on the upper tree nets, which the
 global-route estimate would not show, and a finer delay step than one BUFx4f

@@ -227,3 +227,22 @@ stale pending rows removed. It ran for 10 minutes.
 sign-off command. Two of the project's own targets stay open in
 ``signoff/pending``: the clock insertion delay and skew with the SRAM clock
 pins counted (``clock_2.rst``).
+
+signoff-6
+---------
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` after adding the SRAM
+clock feed to the ECO round (commit 016e121, ``clock_2.rst``). Only the round
+and the later stages reran.
+
+.. code-block:: text
+
+   FAIL  slack        37 of 39 items passed, 105 s
+           fail hold/func/FF: -0.000701 ns (at least 0), in_ctl_flit[303]$_DFF_P_/QN to u_tx_stage.g_ctl_queue[2].entry[7][47]$_DFF_P_/D; 3 of 19174 endpoints miss, by 0.000846 ns in all
+           fail hold/shift/FF: -0.000701 ns (at least 0), ...
+   PASS  clocks       16 of 16 items passed, 650 s
+   SIGNOFF FAIL clb (not signed off): 27 passed; failed: slack
+
+The own checks were stopped after ``make measure`` (all 15 limits met,
+``scan-sim`` passed). The change was taken out again, and the figures of this
+run were not kept in ``runs/signoff.csv``, which still holds signoff-5's.
