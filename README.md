@@ -53,7 +53,9 @@ on every check in both modes at the SS, TT and FF corners (run `signoff-5`,
 open in `signoff/pending`: with the SRAM clock pins counted, the clock
 insertion delay is 362.6 ps against 350 and the skew 86.1 ps against 80 at SS.
 The flops alone meet both (345.7 ps, 69.1 ps), and the SRAM figures are
-estimates on typical-only views (`runs/clock_2.rst`). The design holds about
+estimates on typical-only views (`runs/clock_2.rst`). Feeding the late SRAM
+clock buffers one level higher met both in a trial (run `signoff-6`), but the
+ECO reroute then left hold 0.7 ps short, so that change is not in the flow. The design holds about
 27,000 synthesized cells against the estimate of 48,000, with `CTL_DEPTH` at
 the top of its range; nothing was added to reach the estimate.
 
