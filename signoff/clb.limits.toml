@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 48,000 cells; this is twice that, as a ceiling
-cells = 96000
+# planned size is about 29,000 synthesized cells, the count of the full design with the
+# control staging at its deepest (12 entries); this is twice that, as a ceiling
+cells = 58000
 
 [limits]
 ir_drop_pct = 3
@@ -105,3 +106,9 @@ max = 6
 [[goal]]
 figure = "bench_max_rx_latency_cycles"
 max = 7
+
+# outline frozen with the RTL: 2:1, at 46% starting utilization of the synthesized cells and
+# the 19 macros (core 249.5 x 123.7 um)
+[[goal]]
+figure = "die_area_um2"
+max = 31700
