@@ -141,6 +141,20 @@ Counters saturate at 0xFFFF, and a write of any value to one clears it
 128. A REPLAY_TIMEOUT below 64 is stored as 64, and a FAIL_LIMIT of 0 as 1.
 Reads return the stored values.
 
+``LOST_FLITS`` counts every flit that the bridge takes and never delivers. A
+flit sent by the mesh without a credit, or in FAILED against an earlier
+credit, adds one as it arrives. When the link enters FAILED, the counter
+grows by every flit taken from the mesh that has not yet left in a new frame
+on ``phy_tx_data`` (whether it sits in a CHI input register, the staging, the
+arbiter's pick register, the packer register or the frame register), and by
+every flit of a frame accepted from the PHY that has not yet left on
+``chi_tx<ch>_flit``. A replayed frame's flits left when it was first sent and
+are not counted again. The count is complete two ``clk`` cycles after the link
+enters FAILED. So, with the counter cleared while the bridge held no flit, and
+once the mesh has sent its last flit, ``LOST_FLITS`` equals the flits that
+the mesh sent less those that left on ``phy_tx_data`` in new frames, plus the
+flits of accepted frames that never reached the mesh.
+
 Where requests meet
 -------------------
 

@@ -349,8 +349,11 @@ FAILED
 ~~~~~~
 
 On entering FAILED the bridge stops sending, grants no CHI credits and
-discards the flits held in the staging RAM, the control queues and the
-receive queues. Their number is added to ``LOST_FLITS``. Flits that the mesh
+discards every flit it holds that has not left (the CHI input registers, the
+staging RAM, the control queues, the pick, packer and frame registers, and the
+receive queues). Their number is added to ``LOST_FLITS``, so the counter
+follows exactly from the flits seen at the ports (Inula-CLB interface,
+registers). Flits that the mesh
 sends later against credits granted earlier are accepted, dropped and
 counted. Frames arriving from the PHY are ignored.
 

@@ -278,6 +278,7 @@ module clb
   logic [2:0][COUNT_WIDTH-1:0] stage_ctl_count;
   logic [7:0]                  stage_lost;
   logic [1:0]                  pick_lost;
+  logic [2:0]                  frame_lost;
   logic [2:0]                  pick_ctl;
   logic                        pick_dat;
   logic [2:0]                  ctl_ready;
@@ -322,6 +323,7 @@ module clb
     .stage_ctl_count (stage_ctl_count),
     .stage_lost      (stage_lost),
     .pick_lost       (pick_lost),
+    .frame_lost      (frame_lost),
     .in_ctl_write    (in_ctl_write),
     .in_ctl_flit     (in_ctl_flit),
     .in_dat_write    (in_dat_write),
@@ -466,6 +468,7 @@ module clb
     .tx_nak_paid     (tx_nak_paid),
     .phy_tx_valid    (phy_tx_valid),
     .phy_tx_data     (phy_tx_data),
+    .frame_lost      (frame_lost),
     .clock_en        (frame_clock_en)
   );
 

@@ -31,6 +31,7 @@ module clb_chi_ingress
   input  logic [2:0][COUNT_WIDTH-1:0]      stage_ctl_count,
   input  logic [7:0]                       stage_lost,
   input  logic [1:0]                       pick_lost,
+  input  logic [2:0]                       frame_lost,
 
   output logic [2:0]                       in_ctl_write,
   output logic [2:0][CTL_WIDTH-1:0]        in_ctl_flit,
@@ -160,7 +161,7 @@ module clb_chi_ingress
       tx_lost_add <= 8'd0;
     end else begin
       dropped <= drop;
-      tx_lost_add <= 8'(dropped_count) + 8'(discarded_count) + stage_lost + 8'(pick_lost);
+      tx_lost_add <= 8'(dropped_count) + 8'(discarded_count) + stage_lost + 8'(pick_lost) + 8'(frame_lost);
     end
   end
 

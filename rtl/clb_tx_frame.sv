@@ -31,6 +31,7 @@ module clb_tx_frame
 
   output logic                             phy_tx_valid,
   output logic [FRAME_WIDTH-1:0]           phy_tx_data,
+  output logic [2:0]                       frame_lost,
   output logic                             clock_en
 );
 
@@ -53,6 +54,7 @@ module clb_tx_frame
   logic [LIVE_WIDTH-1:0]    live_header;
   logic [FRAME_WIDTH-1:0]   frame_base;
   logic                     frame_valid;
+  logic                     frame_new;
   logic [FRAME_WIDTH-1:0]   frame;
 
   assign live = link_state == LINK_INIT || link_state == LINK_RUN;
@@ -101,11 +103,13 @@ module clb_tx_frame
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       frame_valid <= 1'b0;
+      frame_new <= 1'b0;
       tx_ack_paid <= 1'b0;
       tx_ack_paid_seq <= '0;
       tx_nak_paid <= 1'b0;
     end else begin
       frame_valid <= send;
+      frame_new <= send_new;
       tx_ack_paid <= send;
       tx_nak_paid <= send && nak_due;
       if (send) begin
@@ -129,6 +133,18 @@ module clb_tx_frame
       phy_tx_valid <= frame_valid && live;
     end
   end
+
+  // Flits that never reach the PHY. The packer register and a new frame in
+  // the frame register are dropped when the link leaves RUN for FAILED; their
+  // flits have not left, so they are counted with the rest that FAILED
+  // discards. A replayed frame's flits left when it was first sent.
+  function automatic logic [1:0] flit_count(input logic [FRAME_WIDTH-1:0] f);
+    return 2'(f[DAT_VALID_BIT]) + 2'(f[CTL_TYPE_LSB +: 2] != CTL_NONE);
+  endfunction
+
+  assign frame_lost = live ? 3'd0
+                    : 3'(pack_valid ? flit_count(pack_frame) : 2'd0)
+                    + 3'(frame_valid && frame_new ? flit_count(frame) : 2'd0);
 
   assign clock_en = send || frame_valid;
 
