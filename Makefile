@@ -126,15 +126,15 @@ early: $(BUILD)/3_3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_place.odb
 
 # Floorplan and scan targets on the placed block. The second target feeds the check a
-# deliberately wrong utilization and passes only if the check then fails.
+# core wider than the frozen outline and passes only if the check then fails.
 .PHONY: check-floorplan check-floorplan-fails
 check-floorplan: $(BUILD)/3_3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 check-floorplan-fails: $(BUILD)/3_3_place.odb
-	@if CHECK_OVERRIDES="core_utilization=0.60" $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_fails.log 2>&1; then \
-	    echo "check_floorplan passed a wrong utilization"; exit 1; \
+	@if CHECK_OVERRIDES="core_width=260.0" $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_fails.log 2>&1; then \
+	    echo "check_floorplan passed a wrong outline"; exit 1; \
 	else \
-	    grep "FAIL setting_utilization" $(BUILD)/check_floorplan_fails.log && echo "check_floorplan failed as it should"; \
+	    grep "FAIL setting_outline" $(BUILD)/check_floorplan_fails.log && echo "check_floorplan failed as it should"; \
 	fi
 
 .PHONY: clean-flow

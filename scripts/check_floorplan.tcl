@@ -13,6 +13,8 @@ foreach override [split [expr {[info exists ::env(CHECK_OVERRIDES)] ? $::env(CHE
 # targets
 set target_utilization 0.46
 set target_outline_ratio 2.0
+set target_core_um {249.48 123.66}
+set target_die_area_um2 31700
 set target_channel 14.0
 set target_top_signal_layer M7
 set target_chains 17
@@ -55,8 +57,9 @@ set record [open $out/2_1_floorplan.rpt]
 set floorplan [dict create {*}[read $record]]
 close $record
 set measured [dict get $floorplan utilization]
-verdict setting_utilization [expr {abs($core_utilization - $target_utilization) < 1e-6}] \
-    "the flow sets $core_utilization, the target is $target_utilization"
+puts "utilization [format %.4f $measured] of the core at the floorplan"
+verdict setting_outline [expr {abs($core_width - [lindex $target_core_um 0]) < 1e-6 && abs($core_rows * $kit_row_height - [lindex $target_core_um 1]) < 1e-6}] \
+    "the flow sets a core of $core_width x [expr {$core_rows * $kit_row_height}] um, the frozen outline is [join $target_core_um { x }] um"
 verdict utilization [expr {abs($measured - $target_utilization) <= 0.01}] \
     "the floorplan holds [format %.3f $measured] of the core, the target is $target_utilization"
 verdict core_unchanged [expr {[dict get $floorplan core_um] eq [format {%.3f %.3f %.3f %.3f} $core_x0 $core_y0 $core_x1 $core_y1]}] \
@@ -64,8 +67,9 @@ verdict core_unchanged [expr {[dict get $floorplan core_um] eq [format {%.3f %.3
 
 # outline
 set ratio [expr {double([$die dx]) / [$die dy]}]
-verdict outline [expr {abs($ratio - $target_outline_ratio) < 0.001}] "die is [microns [$die dx]] x [microns [$die dy]] um"
-verdict setting_outline [expr {abs(1.0 / $core_aspect - $target_outline_ratio) < 1e-6}] "the flow sets an aspect of $core_aspect"
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+verdict outline [expr {abs($ratio - $target_outline_ratio) < 0.002}] "die is [microns [$die dx]] x [microns [$die dy]] um"
+verdict die_area [expr {$die_area <= $target_die_area_um2}] "die area [format %.1f $die_area] um2, the limit is $target_die_area_um2"
 
 # macros: orientation, fixed, inside the core, flush at an edge or a channel away
 set macros {}

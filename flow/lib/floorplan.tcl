@@ -8,7 +8,7 @@ read_verilog $out/1_synth.v
 link_design $design
 read_constraints func
 
-# Outline from the synthesized area. Cells and macros fill the target share of the core.
+# Fixed outline. The instance area gives the utilization it holds.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set instance_area 0.0
@@ -16,12 +16,9 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set instance_area [expr {$instance_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set core_target [expr {$instance_area / $core_utilization}]
-set rows [expr {round(sqrt($core_target * $core_aspect) / $kit_row_height)}]
-set core_height [expr {$rows * $kit_row_height}]
+set core_height [expr {$core_rows * $kit_row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-set die_width [expr {round(1000 * $die_height / $core_aspect) / 1000.0}]
-set core_width [expr {$die_width - 2 * $core_margin}]
+set die_width [expr {$core_width + 2 * $core_margin}]
 initialize_floorplan -site $kit_site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
