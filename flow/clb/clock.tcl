@@ -167,3 +167,44 @@ estimate_parasitics -placement
 balance_clock_roots
 estimate_parasitics -placement
 report_clock_roots
+
+# An SRAM clock buffer drives two macro clock pins and lands later after its cluster net than a
+# leaf gate does, so SRAMs on late clusters set the insertion delay and the skew. Those that
+# land after 90% of the flops are fed from the net ahead of their cluster buffer, unless that
+# would bring them ahead of the earliest 10%.
+set flop_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
+    if {[get_property [$pin instance] ref_name] ni $macro_masters} {
+        lappend flop_arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set flop_arrivals [lsort -real $flop_arrivals]
+set early [lindex $flop_arrivals [expr {int(0.1 * [llength $flop_arrivals])}]]
+set late [lindex $flop_arrivals [expr {int(0.9 * [llength $flop_arrivals])}]]
+set raised 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_macro_* [$inst getName]]} {
+        continue
+    }
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver eq "NULL" || ![string match clkcluster_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set cluster [[$driver getInst] getName]
+    set arrival 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+        }
+    }
+    set step [expr {[get_property [get_pins $cluster/Y] arrival_max_rise] - [get_property [get_pins $cluster/A] arrival_max_rise]}]
+    if {$arrival > $late && $arrival - $step > $early} {
+        [$inst findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+        puts [format "clock: %s at %.1f ps (flops %.1f to %.1f), fed from ahead of %s" \
+                  [$inst getName] $arrival $early $late $cluster]
+        incr raised
+    }
+}
+puts "clock: $raised SRAM clock buffers fed from ahead of their cluster buffer"
+estimate_parasitics -placement

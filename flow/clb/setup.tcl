@@ -10,8 +10,10 @@ set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
 set slvt_share_max 0.35
 
 # floorplan
-set core_utilization 0.46
-set core_aspect 0.5
+# The outline is frozen with the RTL: 2:1, at 46% of the core for the synthesized cells and
+# macros of the frozen RTL (458 rows), so that a late RTL fix cannot move it
+set core_width 249.48
+set core_rows 458
 set core_margin 1.08
 set macro_halo 2.0
 set macro_channel_min 14.0
@@ -47,18 +49,21 @@ set scan_enable_buffer BUFx4f_ASAP7_75t_L
 set scan_enable_leaf 32
 
 # clock tree
+# Clock cells are SLVT: with the LVT tree the SRAM clock pins came 362 ps after the port at
+# SS, and the same tree in SLVT 327 ps. The delay buffers stay LVT, since they are there to
+# delay.
 set cts_wire_layer M5
-set cts_branch_gate ICGx5_ASAP7_75t_L
-set cts_macro_buffer BUFx12f_ASAP7_75t_L
-set cts_leaf_gate ICGx5_ASAP7_75t_L
-set cts_port_buffer BUFx12f_ASAP7_75t_L
-set cts_leaf_buffer BUFx6f_ASAP7_75t_L
+set cts_branch_gate ICGx5_ASAP7_75t_SL
+set cts_macro_buffer BUFx12f_ASAP7_75t_SL
+set cts_leaf_gate ICGx5_ASAP7_75t_SL
+set cts_port_buffer BUFx12f_ASAP7_75t_SL
+set cts_leaf_buffer BUFx6f_ASAP7_75t_SL
 set cts_leaf_sinks 16
 set cts_leaf_span 20
 set cts_delay_buffer BUFx4f_ASAP7_75t_L
 set cts_delay_buffer_ps 25
-set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set cts_cluster_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set cts_cluster_buffer BUFx12f_ASAP7_75t_SL
 set cts_cluster_size 8
 set cts_cluster_diameter 20
 
