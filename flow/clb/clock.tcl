@@ -164,8 +164,7 @@ repair_clock_nets
 source $::env(BLOCK_DIR)/clock_balance.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-balance_clock_roots
-estimate_parasitics -placement
+balance_clock_roots -placement
 report_clock_roots
 
 # An SRAM clock buffer drives two macro clock pins and lands later after its cluster net than a

@@ -44,21 +44,23 @@ proc arrival_centre {pins} {
     return [expr {($low + $high) / 2.0}]
 }
 
+proc chain_driver {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set inst [$other getInst]
+            if {[string match clkdelay_* [$inst getName]]} {
+                return $inst
+            }
+        }
+    }
+    return NULL
+}
+
 proc remove_root_delays {root} {
     set input [clock_pin_of $root in]
     set removed 0
-    while {1} {
+    while {[set buffer [chain_driver $input]] ne "NULL"} {
         set net [$input getNet]
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "NULL" || ![string match clkdelay_* [[$driver getInst] getName]]} {
-            break
-        }
-        set buffer [$driver getInst]
         $input connect [[$buffer findITerm A] getNet]
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $net
@@ -85,58 +87,99 @@ proc add_root_delays {root stages} {
     }
 }
 
-# Delay and length of the chain ahead of a root, from the chain's input to the root's input
-proc root_chain {root} {
-    set input [clock_pin_of $root in]
-    set start $input
-    set length 0
-    while {1} {
-        set driver NULL
-        foreach iterm [[$start getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "NULL" || ![string match clkdelay_* [[$driver getInst] getName]]} {
-            break
-        }
-        set start [[$driver getInst] findITerm A]
-        incr length
-    }
-    if {$start eq $input} {
-        return {0.0 0}
-    }
-    set arrival [lmap iterm [list $input $start] {
-        get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
-    }]
-    return [list [expr {[lindex $arrival 0] - [lindex $arrival 1]}] $length]
+proc set_root_vt {root vt} {
+    regsub {_ASAP7_75t_\w+$} [[$root getMaster] getName] "_ASAP7_75t_$vt" name
+    $root swapMaster [[ord::get_db] findMaster $name]
 }
 
-# Parasitics must be estimated before the call, with propagated clocks. The present chains
-# are taken out of each tree's centre and replaced by new ones.
-proc balance_clock_roots {} {
+proc pin_arrival {iterm} {
+    return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+# Delay of each buffer of the chain ahead of a root, with its output wire
+proc root_chain {root} {
+    set delays {}
+    set load [clock_pin_of $root in]
+    while {[set buffer [chain_driver $load]] ne "NULL"} {
+        set input [$buffer findITerm A]
+        lappend delays [expr {[pin_arrival $load] - [pin_arrival $input]}]
+        set load $input
+    }
+    return $delays
+}
+
+proc mean_or {values default} {
+    if {![llength $values]} {
+        return $default
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Parasitics must be estimated before the call, with propagated clocks, in the way that
+# estimate_arguments gives. The present chains are taken out of each tree's centre, and each
+# early tree gets the delay buffers that keep it below the latest tree's centre. A buffer
+# with its slower input slew adds 25 to 37 ps, so the rest is made up by one buffer more or
+# not, and the root in SLVT, LVT or RVT: of those six the one landing nearest the latest tree
+# is kept. A step is taken from the chain being replaced where it has one, because it depends
+# on the root's input pin.
+proc balance_clock_roots {estimate_arguments} {
     set block [ord::get_db_block]
     set latest 0.0
     foreach name $::clock_tree_roots {
         set root [$block findInst $name]
-        lassign [root_chain $root] delay length
-        set bare($name) [expr {[arrival_centre [tree_flop_pins $root]] - $delay}]
-        set latest [expr {max($latest, $bare($name))}]
-
-        # A chain's delay per buffer depends on the root's input pin, so it is taken from the
-        # chain being replaced where there is one
-        set step($name) $::cts_delay_buffer_ps
-        if {$length > 0} {
-            set step($name) [expr {$delay / $length}]
+        set_root_vt $root SL
+    }
+    estimate_parasitics {*}$estimate_arguments
+    foreach name $::clock_tree_roots {
+        set root [$block findInst $name]
+        set chain [root_chain $root]
+        set bare($name) [expr {[arrival_centre [tree_flop_pins $root]] - [tcl::mathop::+ 0.0 {*}$chain]}]
+        if {$bare($name) > $latest} {
+            set latest $bare($name)
+            set latest_tree $name
         }
+        set step($name) [mean_or $chain $::cts_delay_buffer_ps]
     }
     foreach name $::clock_tree_roots {
         set removed($name) [remove_root_delays [$block findInst $name]]
-        set stages [expr {int(round(($latest - $bare($name)) / $step($name)))}]
-        puts [format "clock: tree of %s, centre %.1f ps without delay, %d delay buffers of %.1f ps for %d" \
-                  $name $bare($name) $stages $step($name) $removed($name)]
-        add_root_delays [$block findInst $name] $stages
+        set stages($name) [expr {int(floor(($latest - $bare($name)) / $step($name)))}]
     }
+
+    set best {}
+    foreach option {{0 SL} {0 L} {0 R} {1 SL} {1 L} {1 R}} {
+        lassign $option extra vt
+        foreach name $::clock_tree_roots {
+            if {$name ne $latest_tree} {
+                set root [$block findInst $name]
+                remove_root_delays $root
+                add_root_delays $root [expr {$stages($name) + $extra}]
+                set_root_vt $root $vt
+            }
+        }
+        estimate_parasitics {*}$estimate_arguments
+        set target [arrival_centre [tree_flop_pins [$block findInst $latest_tree]]]
+        foreach name $::clock_tree_roots {
+            set error [expr {abs([arrival_centre [tree_flop_pins [$block findInst $name]]] - $target)}]
+            if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 0]} {
+                dict set best $name [list $error $extra $vt]
+            }
+        }
+    }
+
+    foreach name $::clock_tree_roots {
+        set root [$block findInst $name]
+        lassign [dict get $best $name] error extra vt
+        if {$name eq $latest_tree} {
+            set extra [expr {-$stages($name)}]
+            set vt SL
+        }
+        remove_root_delays $root
+        add_root_delays $root [expr {$stages($name) + $extra}]
+        set_root_vt $root $vt
+        puts [format "clock: tree of %s, centre %.1f ps without delay, %d delay buffers of %.1f ps for %d, root in %sVT, %.1f ps from the latest" \
+                  $name $bare($name) [expr {$stages($name) + $extra}] $step($name) $removed($name) $vt $error]
+    }
+    estimate_parasitics {*}$estimate_arguments
 }
 
 proc report_clock_roots {} {
