@@ -85,7 +85,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 	$(OPENROAD) -log $(BUILD)/5_2_route.log flow/lib/detail_route.tcl
 
 $(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/eco.tcl flow/$(DESIGN)/eco.tcl -- $(NUM_THREADS)
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(DESIGN)/eco.tcl -- $(NUM_THREADS)
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/$(DESIGN)/eco.tcl
 

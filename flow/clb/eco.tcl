@@ -3,23 +3,20 @@
 source $::env(FLOW_LIB)/common.tcl
 source $::env(FLOW_LIB)/eco.tcl
 
+set ::env(STAGE) 5_2_route
+exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) $::env(FLOW_LIB)/extract.tcl >@ stdout 2>@ stderr
+
 set ::clock_tree_built 1
 open_stage 5_2_route
 read_constraints {func shift}
 set_wire_parasitics
 set_dont_use $kit_dont_use
-
-# Parasitics extracted from the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out/5_2_route.spef
 read_spef $out/5_2_route.spef
 report_stage 5_2_route
 
-# A round runs only where the extracted block misses, because each one reroutes. Extraction
-# drops the router's patches from the database, so the routed database is copied, not saved.
-# Slew counts as missed within the repair's margin, so that sign-off's own extraction, which
-# differs from this one, finds none over the limit.
+# A round runs only where the extracted block misses. Slew counts as missed within the
+# repair's margin, so that sign-off's own extraction, which differs from this one, finds none
+# over the limit.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set slew [sta::max_slew_check_slack]
@@ -38,9 +35,10 @@ repair_timing -setup -setup_margin $setup_margin_ps -verbose
 unset_dont_use $kit_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -verbose
 set_dont_use $kit_hold_cells
-eco_end
+eco_end 5_3_eco
 save_stage 5_3_eco
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $out/5_3_eco.spef
 read_spef $out/5_3_eco.spef

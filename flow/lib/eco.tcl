@@ -1,4 +1,4 @@
-# Edits on a routed database: open the round, then reroute only what the edits touched
+# Edits on a routed database: open the round, then reroute only the nets the edits touched
 
 proc eco_begin {} {
     remove_fillers
@@ -6,18 +6,49 @@ proc eco_begin {} {
     foreach inst [[ord::get_db_block] getInsts] {
         dict set ::eco_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
+    set ::eco_nets_before {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set ::eco_nets_before [$net getName] [eco_net_pins $net]
+        }
+    }
     global_route -start_incremental
 }
 
-# Nets on a new, resized or moved cell lose their detailed wires, so the router redoes them.
-proc eco_end {} {
-    detailed_placement
-    check_placement -verbose
-    set touched {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+# Only new and resized cells may move: the others are locked while the placer legalises. The
+# nets of new, resized, moved and removed cells lose their detailed wires, and the router
+# redoes just those around the kept wires. The changes go to a report of the stage.
+proc eco_end {stage} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq $now} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::eco_before $name]
+            && [lindex [dict get $::eco_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set counts [dict create added 0 resized 0 moved 0 removed 0]
+    set touched {}
+    set present {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        dict set present $name 1
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {![dict exists $::eco_before $name]} {
+            dict incr counts added
+        } elseif {[lindex [dict get $::eco_before $name] 0] ne [lindex $now 0]} {
+            dict incr counts resized
+        } elseif {[lindex [dict get $::eco_before $name] 1] ne [lindex $now 1]} {
+            dict incr counts moved
+        } else {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -27,27 +58,54 @@ proc eco_end {} {
             }
         }
     }
+    foreach name [dict keys $::eco_before] {
+        if {![dict exists $present $name]} {
+            dict incr counts removed
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"
+            && [dict exists $::eco_nets_before [$net getName]]
+            && [dict get $::eco_nets_before [$net getName]] ne [eco_net_pins $net]} {
+            dict set touched [$net getName] $net
+        }
+    }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    # The wires go before the incremental route ends, so that it gives the touched nets new
-    # guides. An incremental detailed route around the kept wires did not converge on this
-    # block, so every other signal wire goes too and the router redoes the block on its guides.
     global_route -end_incremental
-    set cleared 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
         }
     }
-    puts "eco: [dict size $touched] nets touched, $cleared more wires cleared for the route"
+
+    set record [open $::out/$stage.changes.rpt w]
+    dict for {kind count} $counts {
+        puts $record "cells_$kind $count"
+    }
+    puts $record "nets_rerouted [dict size $touched]"
+    puts $record "nets_without_wires $unrouted"
+    puts $record "cells_locked [llength $locked]"
+    close $record
+    puts "eco: [dict get $counts added] cells added, [dict get $counts resized] resized, [dict get $counts moved] moved, [dict get $counts removed] removed, [dict size $touched] nets rerouted ($unrouted without wires)"
+
     detailed_route -output_drc $::out/eco_drc.rpt -droute_end_iter 64 -verbose 1
     set violations [detailed_route_num_drvs]
     if {$violations > 0} {
         error "ECO route left $violations violations"
     }
     global_connect
+}
+
+# Pins of each signal net, to find nets whose connections an edit changed
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
 }
