@@ -153,7 +153,10 @@ are not counted again. The count is complete two ``clk`` cycles after the link
 enters FAILED. So, with the counter cleared while the bridge held no flit, and
 once the mesh has sent its last flit, ``LOST_FLITS`` equals the flits that
 the mesh sent less those that left on ``phy_tx_data`` in new frames, plus the
-flits of accepted frames that never reached the mesh.
+flits of accepted frames that never reached the mesh. A frame sampled on
+``phy_rx_data`` at a rising edge of ``clk`` is judged only if the link is in
+INIT or RUN before that edge and before the next one, so a frame sampled on
+the edge that enters FAILED, or on the edge before it, is ignored whole.
 
 Where requests meet
 -------------------

@@ -86,6 +86,12 @@ acknowledged frames                          no sequenced frame replayed 12 cycl
                                              begins at the oldest unacknowledged frame
 null frames                                  ack-only and sequenced null frames (without a nak)
                                              at least 16 cycles after the previous frame
+first frames after ``rst_n``                 the first frame is INIT frame 0, and for 48 cycles
+                                             after it only INIT frames leave, acking 511 and
+                                             without a nak
+naks                                         every nak names the frame accepted last before an
+                                             error that began an error episode in the shadow
+                                             within the 40 cycles before
 flit order, mesh to partner                  every flit leaves on ``phy_tx_data`` in order per
                                              network, zero-extended in the control slot, and is
                                              accepted by the partner exactly once
@@ -111,13 +117,36 @@ partner link state                           the partner never meets a fatal eve
 A shadow copy of the receive rules follows the frames delivered to the
 bridge from the moment it enters INIT, and the runs compare ``CRC_ERRORS`` and
 ``SEQ_ERRORS`` against it exactly. Wherever they do, the bridge must also
-have sent no more naks than the shadow counted error episodes. The shadow
+have sent no more naks than the shadow counted error episodes, and the nak
+check of the table above applies. The shadow
 does not model the window after DOWN, in which the bridge ignores every
 received frame for ``REPLAY_TIMEOUT`` cycles. Link-up can therefore cost the bridge an INIT replay, and a sequence
 gap when the window ends in the middle of the partner's INIT replay. Every
 link-up clears ``CRC_ERRORS``, ``SEQ_ERRORS``, ``REPLAYS`` and ``TIMEOUTS``,
 and the shadow's counts, once the link is in RUN, and the runs count from
 there.
+
+Lost flits
+~~~~~~~~~~
+
+Every run in which the link fails reads ``LOST_FLITS`` once the mesh has
+stopped sending, and compares it exactly, with no tolerance, against the
+rule of the interface description. The expected count is the number of flits
+that the mesh sent and that never left in a new frame on ``phy_tx_data``
+(the mesh-to-partner board, which holds flits sent against held credits in
+FAILED too), plus the flits of sequenced frames that the shadow accepted and
+that never reached ``chi_tx*``. The counter and both boards start at zero
+with ``rst_n``. A run fails the check when the shadow did not judge every
+frame since the link came up, since the received part would then be unknown.
+
+The ports do not show the edge on which the link enters FAILED after a
+register write or an event found inside the bridge, and the documents do not
+say whether a frame sampled on that edge is still judged. So the runs keep
+every frame with a flit away from the PHY receive port around that edge. The
+PHY holds back all frames to the bridge before ``LINK_ENABLE`` is cleared,
+and before ``phy_link_up`` falls in traffic both ways. The partner stops
+sending flits a few cycles before its out-of-window ack, and after a partner
+reset or with a silent partner no frame with a flit follows anyway.
 
 Runs
 ----
@@ -166,28 +195,28 @@ The runs and their plusargs are those of the ``bench`` entry in
      - registers, collisions
    * - idle
      - ``+test=idle +seed=7``
-     - A burst, then an idle link, slow traffic, and a one-bit error in an ack-only frame each way on a quiet link.
-     - Nothing at all on ``phy_tx_valid`` for 1500 cycles once the acks are paid. Exactly one nak, within 30 cycles, for the corrupted ack-only frame. The link stays in RUN with ``FAIL_CAUSE`` 0 after each corrupted ack.
-     - idle power, second review case 3
+     - A burst, then an idle link, slow traffic, and a one-bit error in an ack-only frame each way on a quiet link. Then a nak from the partner followed, 1, 2 or 3 frames later, by a corrupted frame, once alone and once with the expected frame right behind it.
+     - Nothing at all on ``phy_tx_valid`` for 1500 cycles once the acks are paid. Exactly one nak, within 30 cycles, for the corrupted ack-only frame. The link stays in RUN with ``FAIL_CAUSE`` 0 after each corrupted ack. Behind the partner's nak, exactly one nak within 40 cycles for the corrupted frame alone, and at most one, naming the frame before the error, when the expected frame follows it.
+     - idle power, second review case 3, owed nak while the transmitter waits
    * - linkloss
      - ``+test=linkloss +seed=8``
-     - ``phy_link_up`` low in RUN and in INIT, ``LINK_ENABLE`` cleared in RUN, flits sent against held credits in FAILED. Last, ``phy_link_up`` low at a random phase in full traffic from the mesh.
-     - ``FAIL_CAUSE`` 1, 1 and 2 (the first cause stays), no frame and no grant in FAILED, ``LOST_FLITS`` equal to the flits held both ways plus those sent in FAILED, and only ``rst_n`` leaves FAILED. In full traffic, ``LOST_FLITS`` accounts for every flit taken from the mesh that did not leave, less at most four (see the readings below).
-     - link loss, R7
+     - ``phy_link_up`` low in RUN and in INIT, ``LINK_ENABLE`` cleared in RUN in traffic both ways, flits sent against held credits in FAILED. Then ``phy_link_up`` low at a random phase in full traffic from the mesh. Last, ``phy_link_up`` low at a random phase 0 to 3 cycles into a replay, in traffic both ways, with a slow mesh sink that leaves the receive queues well filled.
+     - ``FAIL_CAUSE`` 1, 1 and 2 (the first cause stays), no frame and no grant in FAILED, ``LOST_FLITS`` equal to the flits held both ways plus those sent in FAILED, 0 after the loss in INIT, and only ``rst_n`` leaves FAILED. After each loss in traffic ``LOST_FLITS`` is exact (see Lost flits). In the replay, the last frame before FAILED is a replay and at least 100 received flits are held.
+     - link loss, R7, exact ``LOST_FLITS``
    * - resets
      - ``+test=resets +seed=9``
      - Each reset alone in mid-traffic, a request held across ``rst_n``, our side restarting while the partner stays in RUN and replays its old sequenced frames, and each reset alone and both together swept over every ``clk`` cycle of one register write. Last, our side reset alone while the partner, still in INIT because the ack of its INIT frame 4 was lost, replays INIT frames that ack our old INIT frame 4, with one of them corrupted.
-     - ``reg_rst_n`` alone leaves the link and registers untouched and starts no access. A held request is performed once after ``rst_n``. After each restart, until 16 cycles short of ``REPLAY_TIMEOUT`` after our first INIT frame, the link reads INIT, no frame we send acks anything, no nak is sent and nothing is counted, although the partner's frames keep arriving. Event 6 after the window. After the INIT replays the link comes up with the partner and carries traffic. After every sweep point the written value is there exactly when it must be, and never the value on the bus during the reset.
+     - ``reg_rst_n`` alone leaves the link and registers untouched and starts no access. A held request is performed once after ``rst_n``. After each restart, until 16 cycles short of ``REPLAY_TIMEOUT`` after our first INIT frame, the link reads INIT, no frame we send acks anything, no nak is sent and nothing is counted, although the partner's frames keep arriving. Event 6 after the window, with ``LOST_FLITS`` 0. After the INIT replays the link comes up with the partner and carries traffic. After every sweep point the written value is there exactly when it must be, and never the value on the bus during the reset.
      - R2, O7, resets
    * - review
      - ``+test=review +seed=10``
-     - Every receive queue full, then corrupted and replayed duplicates with slot bits set. In each network in turn, 127 flits held, M + 1 corrupted and the acks lost, and then 127 flits held and the 128th followed at once by duplicates of the frames before it. The partner reset alone, silent, and sending an ack outside the window. Last, the partner reset alone on a quiet link before any sequenced frame, and then our ``rst_n``.
-     - All 128 flits of each queue out intact, M and M + 1 delivered once each, and the duplicates behind the 128th flit written over nothing. ``FAIL_CAUSE`` 3 for the partner reset, 5 for a silent partner (not before three timeouts), 4 for the ack outside the window. On the quiet link, ``FAIL_CAUSE`` 3 with the partner still in INIT and no error counted, then RUN on both ends after ``rst_n`` and traffic delivered both ways.
+     - Every receive queue full, then corrupted and replayed duplicates with slot bits set. In each network in turn, 127 flits held, M + 1 corrupted and the acks lost, and then 127 flits held and the 128th followed at once by duplicates of the frames before it. The partner reset alone, silent, and sending an ack outside the window a few cycles after its own flits stopped, each with the mesh still sending. Last, the partner reset alone on a quiet link before any sequenced frame, and then our ``rst_n``.
+     - All 128 flits of each queue out intact, M and M + 1 delivered once each, and the duplicates behind the 128th flit written over nothing. ``FAIL_CAUSE`` 3 for the partner reset, 5 for a silent partner (not before three timeouts), 4 for the ack outside the window, each in traffic from the mesh with ``LOST_FLITS`` exact. On the quiet link, ``FAIL_CAUSE`` 3 with the partner still in INIT and no error counted, then RUN on both ends after ``rst_n`` and traffic delivered both ways.
      - R1, R3, O1, second review case 1
    * - linkup
      - ``+test=linkup +seed=11``
      - The bridge enabled first, the partner first, and the ack of either side's INIT frame 4 lost. Then our INIT frames all acknowledged while every INIT frame of the partner is lost. Then stale copies of the partner's INIT frames 2 and 4 on a quiet link just after link-up, and of its INIT frame 0 after sequenced traffic.
-     - INIT frames repeated past ``FAIL_LIMIT`` timeouts without FAILED, RUN in every order, far credits equal to the partner's limit of 16 beside our 128. With our INIT frames acknowledged and the advertisement missing, at least five INIT frames resent in 200 cycles (``REPLAY_TIMEOUT`` 64), and RUN once the partner's frames get through. Each early stale INIT frame is answered by an ack-only frame acking 4, with the link in RUN, ``FAIL_CAUSE`` 0 and shadow counts. The late one is event 3.
+     - INIT frames repeated past ``FAIL_LIMIT`` timeouts without FAILED, RUN in every order, far credits equal to the partner's limit of 16 beside our 128. With our INIT frames acknowledged and the advertisement missing, at least five INIT frames resent in 200 cycles (``REPLAY_TIMEOUT`` 64), and RUN once the partner's frames get through. Each early stale INIT frame is answered by an ack-only frame acking 4, with the link in RUN, ``FAIL_CAUSE`` 0 and shadow counts. The late one is event 3, with ``LOST_FLITS`` exact.
      - second review cases 2 and 4, O6, receive rule 5
    * - oneway
      - ``+test=oneway +seed=12``
@@ -204,52 +233,74 @@ steady window, which power analysis can use), ``tx_latency_cycles`` and
 Coverage and mutants
 --------------------
 
-Sign-off measures the twelve runs together. These figures come from
-``signoff run signoff/clb.toml --only coverage`` and ``signoff run
-signoff/clb.toml -j 3 --only mutants`` on the RTL that includes the receive
-window after DOWN. The second mutant draw (``--seed 2``) is not a bar. We ran
-it once to look for weak spots, and it led to the checks on naks, idle mesh
-credits, the 128th flit and the INIT timer above.
+Sign-off measures the twelve runs together. These figures come from run
+function-3: ``signoff run signoff/clb.toml --only coverage`` and ``signoff
+run signoff/clb.toml -j 4 --only mutants``, with and without ``--seed 2``, on
+the RTL whose ``LOST_FLITS`` counts the packer and frame registers. The
+second draw is not a bar. We run it to look for weak spots, and it led to
+the checks on naks, idle mesh credits, the 128th flit, the INIT timer, the
+first frames after ``rst_n`` and the exact ``LOST_FLITS`` above.
 
 ======================================= ============= =====================
 measure                                 result        bar
 ======================================= ============= =====================
-lines                                   670 of 670    90%
-branches                                343 of 344    90%
+lines                                   677 of 677    90%
+branches                                345 of 346    90%
 mutants, all modules                    30 of 30      26 of 30
 mutants, control logic                  20 of 20      14 of 20
 mutants, all modules, ``--seed 2``      27 of 30      26 of 30
-mutants, control logic, ``--seed 2``    15 of 20      14 of 20
+mutants, control logic, ``--seed 2``    19 of 20      14 of 20
 ======================================= ============= =====================
 
 In the first draw one mutant of each group was proved equivalent and
 replaced, and in the second draw one of all modules. The branch left
 uncovered is the ``test_mode`` arm of ``clb_reset_sync``, which a test could
-reach, so it is not excluded. The two
-mutants of the replay read pointer in ``clb_replay`` (the skip compare
-inverted, and the pointer moving on without a read) are caught by the checks
-on acknowledged frames, in the replay and review runs.
+reach, so it is not excluded. The two mutants of the replay read pointer in
+``clb_replay`` (the skip compare inverted, and the pointer moving on without
+a read) are caught by the checks on acknowledged frames, in the replay and
+review runs.
 
-The survivors of the second draw, and why we think no short test reaches
-them (argued from the specification and the RTL, not proved):
+Four survivors of the second draw of function-2 are now caught. The run
+named is the first that failed in the mutant run. The flits packed outside
+RUN are counted twice since the RTL counts the packer register, which even
+the bound of the old check saw.
+
+==================================================== ========== =========================================================
+mutant                                               run        check
+==================================================== ========== =========================================================
+reset of ``rx_ack_owed`` lost (``clb_rx_check``)     latency    an owed ack kept from before ``rst_n`` sends an ack-only
+                                                                frame ahead of INIT frame 0
+``rx_nak_owed`` kept past an accept                  idle       a nak naming the frame accepted after its error
+(``clb_rx_check``)
+``rx_nak_owed`` held for one cycle only              idle       no nak for a corrupted frame right behind the
+(``clb_rx_check``)                                              partner's nak
+flits packed outside RUN (``clb_tx_pack``)           linkloss   the flits of the last pick are counted twice in
+                                                                ``LOST_FLITS``
+==================================================== ========== =========================================================
+
+The survivors that remain, and why we think no test reaches them (argued
+from the specification and the RTL, not proved):
 
 =================================================== ===============================================
 mutant                                              reason
 =================================================== ===============================================
-``tx_clock_en`` stuck at 1 (``clb``)                a clock gate left open changes only power
-bit 13 of the ``REPLAYS`` saturation compare        the counter would have to pass 57,343 replays
-inverted (``clb_regs``)
-reset of ``since_last`` lost (``clb_tx_frame``)     INIT frame 0 always leaves first after a reset
-                                                    and restarts the null-frame spacing
-reset of ``rx_ack_owed`` lost (``clb_rx_check``)    INIT frame 0 carries ack 511, which pays the
-                                                    stale owed ack
-``rx_nak_owed`` kept past an accept, or held for    the frame leaving in the cycle after a nak falls
-one cycle only (``clb_rx_check``)                   due carries it, so it is paid before either
-                                                    change matters
-flits packed outside RUN (``clb_tx_pack``)          a flit reaches the packer outside RUN only on
-                                                    the way into FAILED, when nothing more is sent
-request fields taken again while ``reg_req`` stays  the requester holds the fields stable until
-high (``clb_reg_port``)                             ``reg_ack``, so the same values are taken
+``tx_clock_en`` stuck at 1 (``clb.sv`` line 475)    Every register and macro on the transmit branch
+                                                    has its own enable, so a gate left open changes
+                                                    power only and no port. The bench may not probe
+                                                    the gate, because the sign-off design check
+                                                    fails any reference inside ``dut`` (item
+                                                    ``bench/inside``). Its enable is net
+                                                    ``tx_clock_en`` on pin ``ENA`` of
+                                                    ``u_gate_tx.u_icg`` in the synthesized netlist.
+bit 13 of the ``REPLAYS`` saturation compare        The counter would have to pass 57,343 replays.
+inverted (``clb_regs.sv`` line 166)
+reset of ``since_last`` lost (``clb_tx_frame.sv``   The spacing counter counts every cycle in which
+line 76)                                            nothing is sent and stops at 15. The link is
+                                                    DOWN through ``rst_n``, which lasts at least 16
+                                                    cycles, so the counter reaches its reset value
+                                                    anyway.
+request fields taken again while ``reg_req`` stays  The requester holds the fields stable until
+high (``clb_reg_port.sv`` line 37)                  ``reg_ack``, so the same values are taken.
 =================================================== ===============================================
 
 Readings of the specification
@@ -280,10 +331,17 @@ Where the documents leave a choice, the testbench takes the reading below.
 * The window after DOWN is timed from our first INIT frame on
   ``phy_tx_data``, which leaves a few cycles after the link enters INIT, and
   is expected to last until 16 cycles short of ``REPLAY_TIMEOUT`` from there.
-* Flits in the pick and packer registers when the link fails are not among
-  those that FAILED is said to discard and count. After a link loss in full
-  traffic we accept up to four flits (two frames of one DAT and one control
-  flit) taken from the mesh that neither leave nor are counted.
+* Receive rule 3 clears an outstanding nak on an accept. We read it, as the
+  link model does, as ending the error episode, so a nak that has not left
+  by then is not sent at all. A nak sent later would name a frame accepted
+  after its error, which the nak check rejects.
+* Whether a frame sampled at the PHY receive port on the edge that enters
+  FAILED is still judged is left open, so the runs drive no frame with a flit
+  there (see Lost flits).
+* The first 48 cycles after the first INIT frame lie inside the window after
+  DOWN whatever ``REPLAY_TIMEOUT`` holds, since it is at least 64. The bridge
+  judges nothing there, so it owes no ack and no nak and sends INIT frames
+  only.
 * A stale INIT frame is made by the partner sending a copy of one of its INIT
   frames with its current ack, as a PHY that delivers a late frame would.
 
@@ -308,6 +366,9 @@ What is not checked
 * Scan, which has its own shift simulation. ``test_mode`` is held low in
   every run, so the bypass of the reset synchronizers is not exercised, and
   its branch in ``clb_reset_sync`` is the one branch the runs leave uncovered.
+* That the ``LOST_FLITS`` count is complete two ``clk`` cycles after the
+  link enters FAILED. A register read takes about 80 ``clk`` cycles, so the
+  runs read it only once the mesh has stopped.
 * A replay read pointer that moves back to the frame after an ack lying
   behind it. The first frame after such a move is the oldest unacknowledged
   frame, which the checks allow, and the partner drops the frames sent twice

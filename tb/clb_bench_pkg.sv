@@ -250,7 +250,7 @@ package clb_bench_pkg;
     endfunction
   endclass
 
-  // PHY channel with latency and error injection
+  // PHY channel with latency, error injection and a pause
   localparam int MATCH_ANY = 0;
   localparam int MATCH_ACK_ONLY = 1;
   localparam int MATCH_NAK = 2;
@@ -287,6 +287,7 @@ package clb_bench_pkg;
     int drop_permille;
     int corrupt_permille;
     bit block;
+    bit pause;
     inject_rule_t rules[$];
     wire_entry_t line[$];
     longint last_ready;
@@ -303,6 +304,7 @@ package clb_bench_pkg;
       drop_permille = 0;
       corrupt_permille = 0;
       block = 0;
+      pause = 0;
       last_ready = 0;
       extra_delay = 0;
       dropped = 0;
@@ -317,6 +319,7 @@ package clb_bench_pkg;
       drop_permille = 0;
       corrupt_permille = 0;
       block = 0;
+      pause = 0;
       extra_delay = 0;
     endfunction
 
@@ -404,7 +407,8 @@ package clb_bench_pkg;
         end
       end
 
-      if (line.size() > 0 && line[0].ready <= cycle) begin
+      // a paused PHY delivers nothing and keeps every frame in order
+      if (!pause && line.size() > 0 && line[0].ready <= cycle) begin
         entry = line.pop_front();
         out_valid = 1;
         out_frame = entry.data;

@@ -13,6 +13,11 @@ package clb_link_pkg;
   localparam int V_FATAL3 = 5;
   localparam int V_FATAL6 = 6;
 
+  // scripted frames of the partner
+  localparam int SCRIPT_NAK = 1;
+  localparam int SCRIPT_BAD = 2;
+  localparam int SCRIPT_ACK = 3;
+
   function automatic int advertised(int limit, int index);
     int credits;
     credits = limit - 31 * index;
@@ -33,8 +38,13 @@ package clb_link_pkg;
     longint crc_errors;
     longint seq_errors;
     longint accepted;
+    longint accepted_flits;
     longint duplicates;
     longint nak_episodes;
+
+    // the ack named by each recent nak episode, when it began
+    longint episode_cycle [$];
+    int episode_ack [$];
 
     function new();
       reset();
@@ -49,8 +59,11 @@ package clb_link_pkg;
       crc_errors = 0;
       seq_errors = 0;
       accepted = 0;
+      accepted_flits = 0;
       duplicates = 0;
       nak_episodes = 0;
+      episode_cycle.delete();
+      episode_ack.delete();
     endfunction
 
     function int ack_seq();
@@ -62,7 +75,22 @@ package clb_link_pkg;
         nak_owed = 1;
         nak_outstanding = 1;
         nak_episodes++;
+        episode_cycle.push_back(now_cycle);
+        episode_ack.push_back(ack_seq());
+        if (episode_ack.size() > 16) begin
+          void'(episode_cycle.pop_front());
+          void'(episode_ack.pop_front());
+        end
       end
+    endfunction
+
+    // A nak names the last frame accepted when its error came. An accept
+    // ends the episode, and a nak not sent by then is not sent at all.
+    function bit nak_known(int ack, longint cycle, int age);
+      foreach (episode_ack[i])
+        if (episode_ack[i] == ack && episode_cycle[i] + age >= cycle)
+          return 1;
+      return 0;
     endfunction
 
     function int judge(frame_t f);
@@ -88,6 +116,8 @@ package clb_link_pkg;
           nak_outstanding = 0;
           nak_owed = 0;
           accepted++;
+          if (kind == KIND_SEQ)
+            accepted_flits += int'(dat_valid_of(f)) + int'(ctl_type_of(f) != 0);
           return V_ACCEPT;
         end
         if (mod512(expected_seq - 1 - seq) < 256) begin
@@ -131,6 +161,7 @@ package clb_link_pkg;
     int stale_init;
     int replay_after;
     int replay_from;
+    int script [$];
     bit fatal_is_error;
     bit trace;
     int null_spacing;
@@ -216,6 +247,7 @@ package clb_link_pkg;
       stale_init = -1;
       replay_after = -1;
       replay_from = 0;
+      script.delete();
       frames_sent = 0;
       new_frames = 0;
       full_frames = 0;
@@ -459,6 +491,7 @@ package clb_link_pkg;
     function void transmit(output bit valid, output frame_t f);
       bit go;
       bit forced;
+      int scripted;
       go = 0;
       forced = 0;
       f = '0;
@@ -467,6 +500,17 @@ package clb_link_pkg;
         f = ack_only_frame();
         forced = 1;
         go = 1;
+      end else if (script.size() > 0) begin
+        // scripted ack-only frames that leave our own ack and nak state alone
+        scripted = script.pop_front();
+        f = set_live(ack_only_frame(), rx.ack_seq(), 1'b1, scripted == SCRIPT_NAK);
+        f = seal(f);
+        if (scripted == SCRIPT_BAD)
+          f[500] = ~f[500];
+        valid = 1;
+        since_last = 0;
+        frames_sent++;
+        return;
       end else if (stale_init >= 0) begin
         // a late copy of one of our INIT frames, as a PHY could deliver it
         f = init_frame(stale_init);
@@ -569,6 +613,11 @@ package clb_link_pkg;
   // transmitter, a register there, the read and two transmit edges, and margin.
   localparam int REPLAY_ACK_CYCLES = 12;
 
+  // After leaving DOWN the bridge judges no received frame for REPLAY_TIMEOUT
+  // (at least 64) cycles, so it owes nothing and sends INIT frames only. The
+  // first INIT frame leaves a few cycles into that window, hence 16 less.
+  localparam int INIT_ONLY_CYCLES = 48;
+
   // Checks every frame on phy_tx_data against the frame format and the
   // transmit rules, and moves the flits of new frames from the mesh's board
   // to the board of flits on the wire.
@@ -597,6 +646,7 @@ package clb_link_pkg;
     longint new_frames;
     longint full_frames;
     longint replayed;
+    bit last_was_replay;
     longint null_frames;
     longint ack_only;
     longint nak_frames;
@@ -631,6 +681,7 @@ package clb_link_pkg;
       new_frames = 0;
       full_frames = 0;
       replayed = 0;
+      last_was_replay = 0;
       null_frames = 0;
       ack_only = 0;
       nak_frames = 0;
@@ -700,6 +751,7 @@ package clb_link_pkg;
       else if (kept_of(f) != kept_of(sent[seq]))
         fail($sformatf("phy_tx_data: replayed frame %0d differs from its first transmission", seq));
       replayed++;
+      last_was_replay = 1;
 
       // INIT frames are resent from 0 in INIT whatever was acknowledged
       if (kind_of(f) != KIND_SEQ)
@@ -730,6 +782,7 @@ package clb_link_pkg;
       kind = kind_of(f);
       seq = seq_of(f);
       frames++;
+      last_was_replay = 0;
 
       if (expect_silent)
         fail("phy_tx_valid while the bridge must not send");
@@ -743,6 +796,18 @@ package clb_link_pkg;
         fail("phy_tx_data: ack valid clear");
       if (nak_of(f))
         nak_frames++;
+
+      // first frames after rst_n
+      if (first_frame < 0 && (kind != KIND_INIT || seq != 0))
+        fail($sformatf("first frame after rst_n is of kind %0d with sequence %0d, expected INIT frame 0",
+                       kind, seq));
+      if (first_frame < 0 || cycle - first_frame < INIT_ONLY_CYCLES) begin
+        if (kind != KIND_INIT)
+          fail($sformatf("frame of kind %0d while the bridge may still owe nothing", kind));
+        if (ack_seq_of(f) != 511 || nak_of(f))
+          fail($sformatf("frame acks %0d (nak %0d) while the bridge has judged nothing",
+                         ack_seq_of(f), nak_of(f)));
+      end
       if (first_frame < 0)
         first_frame = cycle;
       last_ack = ack_seq_of(f);

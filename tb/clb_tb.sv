@@ -161,6 +161,14 @@ module clb_tb;
   bit held_flit_known [4];
   longint spent_flits = 0;
 
+  // received flits are known accepted only while the shadow judges every frame
+  bit rx_known = 0;
+  longint delivered_base = 0;
+  bit nak_check_on = 0;
+
+  // A nak leaves within a few cycles of its error, or rides on a replay
+  localparam int NAK_AGE = 40;
+
   // running counts for windows
   longint rx_full_total = 0;
   longint rx_frames_total = 0;
@@ -275,6 +283,10 @@ module clb_tb;
       monitor.observe(cycle, phy_tx_data);
       tx_in = 1;
       tx_frames_total++;
+      if (nak_check_on && shadow_on && nak_of(phy_tx_data) &&
+          !shadow.nak_known(ack_seq_of(phy_tx_data), cycle, NAK_AGE))
+        fail($sformatf("nak names frame %0d, which no error of the last %0d cycles followed",
+                       ack_seq_of(phy_tx_data), NAK_AGE));
       if (rr_check_on && monitor.new_frames != new_before && ctl_type_of(phy_tx_data) != 0) begin
         if (ctl_type_of(phy_tx_data) == rr_last[0] || ctl_type_of(phy_tx_data) == rr_last[1])
           fail($sformatf("control slot round robin: %s again within three frames",
@@ -548,11 +560,41 @@ module clb_tb;
     shadow.reset();
     shadow_on = 0;
     nak_base = 0;
+    rx_known = 0;
+    nak_check_on = 0;
+    delivered_base = delivered_total();
     for (int n = 0; n < 4; n++) begin
       monitor.limit[n] = 128;
       partner.peer_limit[n] = 128;
     end
   endfunction
+
+  function automatic longint delivered_total();
+    return mesh_out.received[REQ] + mesh_out.received[SNP] + mesh_out.received[RSP] +
+           mesh_out.received[DAT];
+  endfunction
+
+  // LOST_FLITS follows from the ports: the flits the mesh sent that never
+  // left in a new frame, and the flits of frames the bridge accepted that
+  // never reached the mesh. The counter starts at zero with rst_n, and the
+  // caller stops the mesh first.
+  task automatic expect_lost_flits(string what);
+    longint unsent;
+    longint undelivered;
+    logic [31:0] data;
+    if (!rx_known) begin
+      fail($sformatf("%s: LOST_FLITS cannot be checked, the shadow missed received frames", what));
+      return;
+    end
+    unsent = board_in.pending_total();
+    undelivered = shadow.accepted_flits - (delivered_total() - delivered_base);
+    reg_read(A_LOST_FLITS, data);
+    $display("%s: LOST_FLITS %0d, %0d flits from the mesh never sent, %0d received never delivered",
+             what, data[15:0], unsent, undelivered);
+    if (longint'(data[15:0]) != unsent + undelivered)
+      fail($sformatf("%s: LOST_FLITS %0d, expected %0d (%0d from the mesh never sent, %0d received never delivered)",
+                     what, data[15:0], unsent + undelivered, unsent, undelivered));
+  endtask
 
   task automatic core_reset(int length);
     #((0.05 + rng.range(0, 900) / 1000.0) * period_ns);
@@ -630,6 +672,7 @@ module clb_tb;
     if (order == BRIDGE_FIRST) begin
       shadow.reset();
       shadow_on = 1;
+      rx_known = 1;
       partner.silent = 0;
     end
     wait_state(RUN, max_cycles, "link-up");
@@ -651,6 +694,7 @@ module clb_tb;
     shadow.seq_errors = 0;
     shadow.nak_episodes = 0;
     nak_base = monitor.nak_frames;
+    nak_check_on = shadow_on;
   endtask
 
   task automatic traffic(bit from_mesh, bit from_partner);
@@ -1552,10 +1596,47 @@ module clb_tb;
     cycles(400);
     expect_state(RUN, "corrupt ack-only to partner");
     expect_reg(A_FAIL_CAUSE, 32'h7, 32'h0, "corrupt ack-only to partner");
+
+    // A nak from the partner stops our transmitter for a few cycles. A
+    // corrupted frame 1 to 3 frames behind it still gets exactly one nak.
+    // When the expected frame follows the corrupted one at once, no more than
+    // one nak may leave, and only one naming the frame before the error.
+    for (int i = 0; i < 6; i++) begin
+      wait_quiet(40, 1000, "nak behind the partner's nak");
+      naks_before = monitor.nak_frames;
+      partner.script.push_back(SCRIPT_NAK);
+      repeat (i % 3)
+        partner.script.push_back(SCRIPT_ACK);
+      partner.script.push_back(SCRIPT_BAD);
+      if (i >= 3)
+        partner.to_send[RSP] = 1;
+      cycles(40);
+      if (i < 3 && monitor.nak_frames != naks_before + 1)
+        fail($sformatf("corrupt frame %0d behind the partner's nak: %0d naks sent, expected one",
+                       i % 3 + 1, monitor.nak_frames - naks_before));
+      if (i >= 3 && monitor.nak_frames > naks_before + 1)
+        fail($sformatf("corrupt frame %0d behind the partner's nak, then the expected frame: %0d naks sent",
+                       i % 3 + 1, monitor.nak_frames - naks_before));
+      // an accepted frame ends the error episode
+      partner.to_send[DAT] = 1;
+      cycles(20);
+    end
+    expect_state(RUN, "nak behind the partner's nak");
+    expect_shadow_counts("nak behind the partner's nak");
+
     drain_all(1000, "idle end");
     wait_quiet(100, 2000, "idle end");
     expect_shadow_counts("idle end");
     expect_reg(A_LOST_FLITS, 32'hFFFF, 32'h0, "idle end");
+  endtask
+
+  // phy_link_up falls between two edges of clk, at a phase from the seed
+  task automatic link_loss_at_random_phase();
+    real phase;
+    phase = 0.05 + rng.range(0, 900) / 1000.0;
+    #(phase * period_ns);
+    phy_link_up = 1'b0;
+    $display("phy_link_up falls %0.3f of a period after edge %0d", phase, cycle);
   endtask
 
   task automatic test_linkloss();
@@ -1564,7 +1645,8 @@ module clb_tb;
     longint held_rx;
     longint lost;
     longint out_before [4];
-    logic [31:0] data;
+    longint replayed;
+    longint start;
 
     // RUN, quiet, with flits held in both directions and credits held by the mesh
     partner_limits = '{1, 1, 1, 1};
@@ -1645,13 +1727,18 @@ module clb_tb;
     cycles(100);
     expect_state(FAILED, "phy_link_up low in INIT");
     expect_reg(A_FAIL_CAUSE, 32'h7, 32'h1, "phy_link_up low in INIT");
+    expect_reg(A_LOST_FLITS, 32'hFFFF, 32'h0, "phy_link_up low in INIT");
     core_reset(CORE_RESET_CYCLES);
 
-    // LINK_ENABLE cleared in RUN, then a second fatal event
+    // LINK_ENABLE cleared in RUN in traffic both ways, then a second fatal
+    // event. The edge that enters FAILED is not seen at the ports, so the
+    // PHY holds back every frame to the bridge from the write on, and every
+    // received flit was judged long before.
     bring_up(BRIDGE_FIRST, 3000);
     traffic(1, 1);
     cycles(200);
     partner.fatal_is_error = 0;
+    rx_line.pause = 1;
     shadow_on = 0;
     reg_write(A_CTRL, 32'h0);
     wait_state(FAILED, 200, "LINK_ENABLE cleared in RUN");
@@ -1662,6 +1749,8 @@ module clb_tb;
     cycles(100);
     expect_reg(A_FAIL_CAUSE, 32'h7, 32'h2, "LINK_ENABLE cleared in RUN");
     traffic(0, 0);
+    cycles(10);
+    expect_lost_flits("LINK_ENABLE cleared in RUN");
 
     // after rst_n the mesh's credit state starts again with the bridge's
     core_reset(CORE_RESET_CYCLES);
@@ -1673,15 +1762,13 @@ module clb_tb;
     expect_counters(0, 0, 0, 0, 0, "after link loss");
 
     // phy_link_up falls at a random phase in full traffic from the mesh.
-    // Every flit taken from the mesh leaves on phy_tx_data or is counted,
-    // except those in the pick and packer registers (edges 2 and 3), which
-    // FAILED is not said to discard.
+    // Every flit taken from the mesh leaves in a new frame on phy_tx_data or
+    // is counted, wherever it sits in the transmit pipeline.
     traffic(1, 0);
     cycles(300 + rng.range(0, 20));
     partner.fatal_is_error = 0;
     shadow_on = 0;
-    #((0.05 + rng.range(0, 900) / 1000.0) * period_ns);
-    phy_link_up = 1'b0;
+    link_loss_at_random_phase();
     cycles(10);
     monitor.expect_silent = 1;
     mesh_in.no_grants = 1;
@@ -1690,10 +1777,49 @@ module clb_tb;
     cycles(20);
     expect_state(FAILED, "link loss in traffic");
     expect_reg(A_FAIL_CAUSE, 32'h7, 32'h1, "link loss in traffic");
-    reg_read(A_LOST_FLITS, data);
-    if (longint'(data[15:0]) > board_in.pending_total() || longint'(data[15:0]) < board_in.pending_total() - 4)
-      fail($sformatf("link loss in traffic: LOST_FLITS %0d, %0d flits taken from the mesh never left",
-                     data[15:0], board_in.pending_total()));
+    expect_lost_flits("link loss in traffic");
+
+    // phy_link_up falls during a replay in traffic both ways, with the
+    // receive queues well filled by a slow mesh. A replayed frame's flits
+    // left when it was first sent. Which frame the edge that enters FAILED
+    // still takes from the PHY is not specified, so nothing is driven on
+    // phy_rx_data for that edge.
+    core_reset(CORE_RESET_CYCLES);
+    partner_reset();
+    partner.replay_timeout = 300;
+    reg_write(A_REPLAY_CTRL, 32'h0004_012C);
+    bring_up(BRIDGE_FIRST, 3000);
+    for (int n = 0; n < 4; n++) begin
+      mesh_out.max_credits[n] = 2;
+      mesh_out.grant_permille[n] = 250;
+    end
+    traffic(1, 1);
+    cycles(300 + rng.range(0, 20));
+    replayed = monitor.replayed;
+    tx_line.add_rule(ACT_CORRUPT, MATCH_FLITS, 0, 0, 1, -1);
+    start = cycle;
+    while (monitor.replayed == replayed && cycle - start < 300)
+      cycles(1);
+    cycles(rng.range(0, 3));
+    partner.fatal_is_error = 0;
+    rx_line.pause = 1;
+    shadow_on = 0;
+    link_loss_at_random_phase();
+    cycles(3);
+    if (!monitor.last_was_replay)
+      fail("link loss during a replay: the last frame before FAILED was not a replay");
+    cycles(7);
+    monitor.expect_silent = 1;
+    mesh_in.no_grants = 1;
+    cycles(40);
+    traffic(0, 0);
+    cycles(20);
+    expect_state(FAILED, "link loss during a replay");
+    expect_reg(A_FAIL_CAUSE, 32'h7, 32'h1, "link loss during a replay");
+    if (shadow.accepted_flits - (delivered_total() - delivered_base) < 100)
+      fail($sformatf("link loss during a replay: only %0d received flits held",
+                     shadow.accepted_flits - (delivered_total() - delivered_base)));
+    expect_lost_flits("link loss during a replay");
   endtask
 
   // One register write with a reset started some cycles after the request
@@ -1819,6 +1945,8 @@ module clb_tb;
     wait_state(FAILED, 2000, "own reset alone");
     expect_reg(A_FAIL_CAUSE, 32'h7, 32'h6, "own reset alone");
     quiet_in_failed();
+    // nothing was taken from the mesh or the PHY since rst_n
+    expect_reg(A_LOST_FLITS, 32'hFFFF, 32'h0, "own reset alone");
 
     // both back from reset, and traffic is whole again
     core_reset(CORE_RESET_CYCLES);
@@ -2002,10 +2130,10 @@ module clb_tb;
     expect_state(RUN, "R1 end");
 
     // R3: the partner is reset alone in mid-traffic, and its INIT frame 0
-    // reaches a bridge in RUN
+    // reaches a bridge in RUN. The frames it sent before its reset are still
+    // judged and its new INIT frames carry no flit, so the shadow stays on.
     traffic(1, 1);
     cycles(300);
-    shadow_on = 0;
     // the partner's own INIT frames leave before it meets our sequenced frames
     tx_line.block = 1;
     cycles(tx_line.latency + 2);
@@ -2018,6 +2146,8 @@ module clb_tb;
     expect_reg(A_FAIL_CAUSE, 32'h7, 32'h3, "partner reset alone");
     quiet_in_failed();
     traffic(0, 0);
+    cycles(10);
+    expect_lost_flits("partner reset alone");
     core_reset(CORE_RESET_CYCLES);
     partner_reset();
 
@@ -2028,7 +2158,6 @@ module clb_tb;
     cycles(200);
     partner.silent = 1;
     partner.fatal_is_error = 0;
-    shadow_on = 0;
     start = cycle;
     cycles(150);
     expect_state(RUN, "silent partner before FAIL_LIMIT");
@@ -2039,20 +2168,28 @@ module clb_tb;
     if (data[15:0] < 3)
       fail($sformatf("silent partner: %0d timeouts before FAILED, FAIL_LIMIT is 3", data[15:0]));
     traffic(0, 0);
+    cycles(10);
+    expect_lost_flits("silent partner");
     core_reset(CORE_RESET_CYCLES);
     partner_reset();
 
-    // R3: an ack that names a frame outside the window
+    // R3: an ack that names a frame outside the window, with the mesh still
+    // sending. The partner's flits stop first, so that no received flit
+    // depends on the edge that enters FAILED, which the ports do not show.
     bring_up(BRIDGE_FIRST, 3000);
     traffic(1, 1);
     cycles(200);
     partner.fatal_is_error = 0;
-    shadow_on = 0;
+    for (int n = 0; n < 4; n++)
+      partner.to_send[n] = 0;
+    cycles(rx_line.latency + 2);
     partner.forced_ack = mod512(monitor.acked + 300);
     wait_state(FAILED, 500, "out-of-window ack");
     expect_reg(A_FAIL_CAUSE, 32'h7, 32'h4, "out-of-window ack");
     quiet_in_failed();
     traffic(0, 0);
+    cycles(10);
+    expect_lost_flits("out-of-window ack");
     core_reset(CORE_RESET_CYCLES);
     partner_reset();
 
@@ -2224,11 +2361,11 @@ module clb_tb;
 
     // Once a sequenced frame has been accepted, any INIT frame is event 3
     partner.fatal_is_error = 0;
-    shadow_on = 0;
     partner.stale_init = 0;
     wait_state(FAILED, 500, "stale INIT after sequenced frames");
     expect_reg(A_FAIL_CAUSE, 32'h7, 32'h3, "stale INIT after sequenced frames");
     quiet_in_failed();
+    expect_lost_flits("stale INIT after sequenced frames");
   endtask
 
   task automatic test_oneway();
