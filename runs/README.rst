@@ -10,7 +10,7 @@ the clocks are ideal.
 run          commit         stage        WNS ps   TNS ps   hold ps   overflow   DRC      cell area  record
                                                                                          um2
 ============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
-place-1      see record     placement    +20.0    0        -16.0     not run    not run  5,332      ``place_1.rst``
+place-1      93c5f07        placement    +20.0    0        -16.0     not run    not run  5,332      ``place_1.rst``
                                                            (ideal
                                                            clocks)
 cts-1        9bf0571        clock tree   +4.6     0        +5.2      not run    not run  6,014      ``cts_1.rst``
@@ -21,7 +21,7 @@ signoff-2    fd8d6e5        final, GDS   +23.0    0        +3.4      0          
 signoff-3    3172e34        clean        +23.0    0        +3.4      0          0        6,089      ``signoff_1.rst``
                             checkout,
                             GDS
-clock-2      see record     global route +0.2 to  0        met       0          not run  see record ``clock_2.rst``
+clock-2      c079217        global route +0.2 to  0        met       0          not run  see record ``clock_2.rst``
                                          +6.6
 signoff-4    76b277d        final, GDS   +3.6     0        +7.9      0          0        6,353      ``signoff_1.rst``
 signoff-5    76b277d        final, GDS   +3.6     0        +7.9      0          0        6,353      ``signoff_1.rst``
