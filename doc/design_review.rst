@@ -95,3 +95,29 @@ O7   A side reset alone leaves DOWN and completes INIT     high     ignore recei
      wire, then takes an old flit.                                  ``rx_drain``)                                     sequenced replays after a
                                                                                                                       side reset)
 ==== ===================================================== ======== ================================================= ===============================
+
+Closure findings
+----------------
+
+These came from reading the signed-off block of run signoff-5 and its
+records. Each was fixed in the flow or the RTL and rebuilt in the release run.
+
+==== ===================================================== ======== ================================================= ===============================
+id   failing case                                          severity fix                                               covered by
+==== ===================================================== ======== ================================================= ===============================
+F1   With the SRAM clock pins counted, the clock reached   medium   clock cells in SLVT; the clock stage feeds the    ``make measure-check`` on the
+     the latest SRAM 362.6 ps after the port at SS, and             SRAM clock buffers that land late from the net    release run (``runs/
+     skew was 86.1 ps (limits 350 and 80 ps). Each SRAM             ahead of their cluster buffer, before balance,    release_1.rst``)
+     clock buffer drives two macro pins and lands later             hold repair and routing; tree balance picks the
+     than a leaf gate.                                              chain and the root's Vt nearest the latest tree
+F2   The ECO round rerouted the whole block, and the       medium   incremental round: unchanged cells locked, only   ``5_3_eco.changes.rpt`` of the
+     reroute alone lost 0.7 ps of hold at FF (run                   the nets of changed cells rerouted; extraction    release run
+     signoff-6).                                                    in a session of its own
+F3   After a link loss in full traffic up to four flits    medium   the packer and frame registers are counted when   ``test=linkloss`` and
+     taken from the mesh neither left nor were counted,             the link fails, so ``LOST_FLITS`` follows exactly ``test=review``, exact count
+     so ``LOST_FLITS`` after a fatal error was not                  from the flits seen at the ports (interface,      after every failure (run
+     predictable.                                                   registers)                                        function-3)
+F4   Survivors of the second mutant draw that a test can   low      checks on the first frames after ``rst_n``, on    mutants ``--seed 2``, control
+     reach (lost reset of ``rx_ack_owed``, ``rx_nak_owed``          nak acks and a nak behind the partner's nak       logic 19 of 20 (run
+     timing, flits packed outside RUN).                                                                               function-3)
+==== ===================================================== ======== ================================================= ===============================
