@@ -1,12 +1,14 @@
-# Timing model of the final block at one corner, functional mode
+# Timing model of the final block at one corner, functional mode, and the constraints that go with it
 
 source $::env(FLOW_LIB)/common.tcl
 
 set corner $::env(CORNER)
 set database $::env(MEASURE_DB)
 set parasitics $::env(MEASURE_PARASITICS)
-set liberty $::env(HANDOFF_DIR)/clb_$corner.lib
-file delete $liberty
+set handoff $::env(HANDOFF_DIR)
+set liberty $handoff/clb_$corner.lib
+set model_sdc $handoff/clb_func_$corner.sdc
+file delete $liberty $liberty.partial $model_sdc
 
 # One corner a session. With both loaded, the fast model gets the slow clock-to-output.
 foreach lib [corner_libs [string toupper $corner]] {
@@ -15,15 +17,45 @@ foreach lib [corner_libs [string toupper $corner]] {
 read_db $database
 set ::clock_tree_built 1
 
-# write_timing_model counts the input driver into every arc, and the chip's own driver comes
-# on top of that. Drop set_driving_cell while the SDC is read.
+# write_timing_model counts an input's driving cell into its arcs, and the clock pin's into
+# every arc, and the chip's own drivers come on top of those. set_driving_cell is kept back
+# while the SDC is read, and the data inputs' drivers go into the model's constraints instead.
+set drivers {}
 rename ::set_driving_cell ::handoff_set_driving_cell
-proc ::set_driving_cell {args} {}
+proc ::set_driving_cell {args} {
+    lappend ::drivers $args
+}
 set status [catch {read_strict_sdc $constraint_files(func)} message]
 rename ::set_driving_cell {}
 rename ::handoff_set_driving_cell ::set_driving_cell
 if {$status} {
     error $message
+}
+
+# Each input takes the slew that the constraints' driving cell gives it in the block's own
+# timing, because the model's checks do not depend on the slew at the pin.
+set slew_file $handoff/port_slack_$corner.csv
+set file [open $slew_file]
+set lines [split [string trim [read $file]] \n]
+close $file
+if {[lindex $lines 0] ne "port,direction,setup_ps,hold_ps,setup_nominal_ps,hold_nominal_ps,slew_rise_ps,slew_fall_ps"} {
+    error "$slew_file: unexpected header '[lindex $lines 0]'"
+}
+set slewed 0
+foreach line [lrange $lines 1 end] {
+    lassign [split $line ,] name direction setup hold setup_nominal hold_nominal rise fall
+    if {$direction ne "input"} {
+        continue
+    }
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+        error "$slew_file: can't read the slews of '$line'"
+    }
+    set_input_transition -rise $rise [get_ports $name]
+    set_input_transition -fall $fall [get_ports $name]
+    incr slewed
+}
+if {!$slewed} {
+    error "$slew_file gives no input slew"
 }
 
 if {$parasitics eq "extracted"} {
@@ -33,5 +65,108 @@ if {$parasitics eq "extracted"} {
     estimate_parasitics -placement
 }
 
-write_timing_model -library_name clb_$corner -cell_name clb $liberty
+# The model is renamed only once its constraints are written, so that make never takes a model
+# without them for finished.
+write_timing_model -library_name clb_$corner -cell_name clb $liberty.partial
+
+# The model has no pin inside the block, so each port delay counts from the clock pin instead of
+# the reference register, with that register's early or late arrival at this corner added, as
+# OpenSTA takes it for -min and -max delays.
+set references {}
+foreach clock {clk reg_clk} {
+    set words [at_mean_arrival $clock]
+    set index [lsearch -exact $words -reference_pin]
+    if {$index < 0} {
+        error "at_mean_arrival $clock gave no reference register ($words)"
+    }
+    set pin [lindex $words [expr {$index + 1}]]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    foreach time [list $early $late] {
+        if {![string is double -strict $time] || abs($time) > 1e6} {
+            error "reference register [get_full_name $pin] of $clock has no arrival ($time)"
+        }
+    }
+    dict set references $clock [dict create pin [get_full_name $pin] min $early max $late]
+}
+
+# model constraints
+set resolved $handoff/clb_func_$corner.resolved.sdc
+write_sdc -no_timestamp $resolved
+set file [open $resolved]
+set lines [split [read $file] \n]
+close $file
+file delete $resolved
+
+set sram_cells [lmap master $macro_masters {string cat $master / $master}]
+set shifted 0
+set output {}
+foreach line $lines {
+    # The input slews belong to the making of the model, and the drivers below replace them
+    if {[string match "current_design *" $line] || [string match "set_input_transition *" $line]} {
+        continue
+    }
+
+    # The SRAMs' own derates act inside the model
+    if {[regexp {\[get_lib_cells \{([^\}]*)\}\]} $line -> cells]} {
+        foreach cell $cells {
+            if {$cell ni $sram_cells} {
+                error "$resolved: can't write for the model a line on the library cell $cell: $line"
+            }
+        }
+        continue
+    }
+
+    if {[regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\w+)\}\] -(min|max) (.*)-reference_pin \[get_pins \{[^\}]*\}\] (\[get_ports .*\])$} \
+             $line -> kind value clock side options ports]} {
+        if {![dict exists $references $clock]} {
+            error "$resolved: a port delay counts from $clock, which has no reference register"
+        }
+        set arrival [dict get $references $clock $side]
+        set value [expr {$kind eq "input" ? $value + $arrival : $value - $arrival}]
+        set line [format "set_%s_delay %.4f -clock \[get_clocks {%s}\] -%s %s%s" $kind $value $clock $side $options $ports]
+        incr shifted
+    }
+    if {[regexp {get_pins|get_cells|get_nets|reference_pin} $line]} {
+        error "$resolved: can't write for the model a line that names an object inside the block: $line"
+    }
+    lappend output $line
+}
+if {!$shifted} {
+    error "$resolved: no port delay counts from a reference register"
+}
+
+# Data inputs keep the constraints' drivers. The clock pins take an ideal edge, as the model
+# and the reference arrivals above were timed.
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] {
+        lappend clock_sources [get_full_name $pin]
+    }
+}
+set driven 0
+foreach call $drivers {
+    set ports [lindex $call end]
+    set options [lrange $call 0 end-1]
+    foreach port $ports {
+        set name [get_full_name $port]
+        if {$name in $clock_sources} {
+            continue
+        }
+        lappend output "set_driving_cell $options \[get_ports {$name}\]"
+        incr driven
+    }
+}
+
+set file [open $model_sdc w]
+puts $file "# Functional constraints for clb_$corner.lib, written by scripts/handoff_liberty.tcl"
+foreach clock {clk reg_clk} {
+    set reference [dict get $references $clock]
+    puts $file [format "# %s: port delays count from the clock pin plus %.1f ps early and %.1f ps late (%s)" \
+        $clock [dict get $reference min] [dict get $reference max] [dict get $reference pin]]
+}
+puts $file [join $output \n]
+close $file
+file rename -force $liberty.partial $liberty
 puts "timing model, corner $corner, $parasitics parasitics: $liberty"
+puts "model constraints, corner $corner: $slewed input slews, $shifted port delays shifted, $driven input drivers, $model_sdc"

@@ -18,4 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 write_verilog -remove_cells [dict keys $physical] $handoff/clb.v
 write_verilog -include_pwr_gnd $handoff/clb_pg.v
 
-write_abstract_lef $handoff/clb_unordered.lef
+# Every layer that the block uses is blocked over its whole area, pins aside. With obstructions
+# drawn from the shapes alone, M5 to M7 and M9 show gaps that a chip router would fill with
+# wires that the block's extraction and timing never saw.
+write_abstract_lef -bloat_occupied_layers $handoff/clb_unordered.lef
