@@ -3,48 +3,211 @@ Inula-CLB integration notes
 
 The bridge is placed beside the die-to-die PHY, with the PHY on its south
 long edge and the mesh router's port on its north edge. It is hard, flat and
-used unchanged.
+used unchanged. The abstract is 251.64 x 125.82 um, and the integrator
+connects its pins, its supply straps and its two clocks, and changes nothing
+inside it.
 
 Placement and pins
 ------------------
 
-================================================ ============ ========================================
-interface                                        edge         note
-================================================ ============ ========================================
-``phy_tx_*``                                     south, east  bit 511 next to the middle of the edge
-``phy_rx_*``, ``phy_link_up``                    south, west  header and CRC bits next to the middle
-``clk``                                          south        middle of the edge, from the PHY
-``chi_rx*``                                      north, east
-``chi_tx*``                                      north, west
-``reg_*``, ``scan_*``, ``test_mode``, ``rst_n``  west
-================================================ ============ ========================================
+Every signal pin is a 24 nm wide shape at the edge of the block, on M5 along
+the north and south edges and on M4 along the west edge. The pins of each
+interface are spread over a fixed span of the frozen outline. The pitch below
+is the one in the abstract of the development copy (the routed database of run
+signoff-6, an earlier build).
 
-Signals use M1 to M7. The supply mesh is on M8 and M9 and takes the chiplet's
-bumps on a 40 um pitch per rail. The block's supply pins are its M9
-straps, full height, six per rail, with VDD and VSS alternating every 20 um.
+================================================ ============ ===== ============= ==================================
+interface                                        edge         layer pitch         note
+================================================ ============ ===== ============= ==================================
+``phy_tx_*``                                     south, east  M5    0.24 um       bit 511 next to ``clk``, bit 0 at
+                                                                                  the east end
+``phy_rx_*``, ``phy_link_up``                    south, west  M5    0.24 um       bit 511 next to ``clk``, bit 0 at
+                                                                                  the west end
+``clk``                                          south        M5                  middle of the edge (x = 125.82 um),
+                                                                                  from the PHY
+``chi_rx*``                                      north, east  M5    0.14-0.24 um  control channels next to the
+                                                                                  middle
+``chi_tx*``                                      north, west  M5    0.14-0.24 um  control channels next to the
+                                                                                  middle
+``reg_*``, ``scan_*``, ``test_mode``, ``rst_n``  west         M4    0.48 um
+================================================ ============ ===== ============= ==================================
+
+The PHY adapter abuts the south edge and must bring its 1,027 transmit and
+receive signals to the same positions, so that the wide buses meet straight
+and cross neither each other nor the clock. The order of the abstract's pins follows the
+port table of the Inula-CLB interface, bus bits from 0 up, then ``VDD`` and
+``VSS``.
+
+Signals use M1 to M7. The abstract blocks M1 to M9 over the whole core, pins
+aside, and no chip wire may cross the block on any layer, because the block's
+extraction and timing assume nothing above its own wires. The strip of 1.08 um
+between the east end of the core and the edge of the abstract is the only part
+left open.
+
+Supplies
+--------
+
+The block's supply pins are its M9 straps, full height, 1.6 um wide, six per
+rail. ``VSS`` stands at x = 10.28 um and ``VDD`` at x = 30.28 um, and the
+straps alternate every 20 um from there, so each rail repeats on a 40 um
+pitch. The chiplet's bumps must stand on that 40 um pitch per rail, each one
+over a strap of its own rail, because the static IR drop was signed off with
+each bump taken as points along the M9 strap under its pad. The drops of the
+levels add, so the specification's 3% per rail is shared between the block and
+the chip. Run signoff-6 put the block's own drop at 2.35% (an estimate, since
+it rests on the assumed SRAM power), which leaves the chip's grid and bumps
+0.65%.
 
 Clocks and resets
 -----------------
 
-``clk`` comes from the PHY at its lane rate over 16. ``reg_clk`` is any
-100 MHz clock, asynchronous to ``clk``. Both resets are asserted
-asynchronously and released inside the block. The minimum lengths are 16
-``clk`` cycles for ``rst_n`` and 4 ``reg_clk`` cycles for ``reg_rst_n``.
+``clk`` comes from the PHY at its lane rate over 16 and enters at the middle
+of the south edge, between the transmit and the receive bus. ``reg_clk`` is
+any 100 MHz clock, asynchronous to ``clk``, and enters on the west edge. Both
+resets are asserted asynchronously and released inside the block, and their
+clocks must run while they are asserted.
+
+=============== =================== =========================================
+reset           minimum length      note
+=============== =================== =========================================
+``rst_n``       16 ``clk`` cycles   also resets the router's credit state for
+                                    this port
+``reg_rst_n``   4 ``reg_clk``       ``reg_req`` must be low during it
+                cycles
+=============== =================== =========================================
 
 The mesh router's link-layer credit state for this port must be reset by
-``rst_n``, and the router must send nothing in the first two ``clk`` cycles
-after ``rst_n`` rises (Inula-CLB interface, CHI channels).
+``rst_n``. Credits granted before a core reset would otherwise be counted
+twice, and the router would hold more than the 15 per channel that CHI
+allows. The router must send no flit and no ``lcrdv`` pulse before the third
+rising edge of ``clk`` after ``rst_n`` rises (Inula-CLB interface, CHI
+channels).
 
 Port timing
 -----------
 
 The port budgets (PHY 400 ps, CHI 550 ps, register port 5 ns outside the
-block) assume that the outside registers are clocked at the mean clock
-arrival of the block's own port registers, corner by corner. The clock tree
-of the chiplet must therefore deliver ``clk`` to the PHY adapter's and the
-router's registers at that arrival. The hand-off SDC states the budgets
-relative to that arrival. The figures per corner come with the routed
-hand-off and are not available yet.
+block) count from a register near the mean clock arrival of all registers of
+the block's clock, corner by corner. The registers on port paths arrive at
+nearly the same mean (1.0 ps apart at SS and 0.7 ps at FF for ``clk`` in the
+development copy), so the outside registers must be clocked at the mean
+arrival of the block's port registers. The chip's clock tree must therefore
+deliver ``clk`` to the PHY adapter's and the router's registers, and
+``reg_clk`` to the register bus, that much later than it delivers them to the
+block's own clock pins.
+
+Port clock arrival
+~~~~~~~~~~~~~~~~~~
+
+``make port-clock`` measures the arrival at every port register of the routed
+block with the extracted parasitics, in one session per corner, and writes
+``port_clock_ss.csv`` and ``port_clock_ff.csv`` with the mean, the earliest and
+the latest arrival and the count of registers, and the block's own slack at
+each port in ``port_slack_ss.csv`` and ``port_slack_ff.csv``. A port register
+is a register that captures a path from an input port or launches a path to an
+output port under a budget (2,365 on ``clk`` and 76 on ``reg_clk`` in the
+development copy, the same set that sign-off holds to the mean). Clock gates
+that port paths end at are counted apart. Arrivals are midway between the
+early and the late arrival with the OCV derates, and they count from the
+block's clock pin, so the BUFx2 that the constraints put in front of the pin
+is taken off.
+
+The first table below gives the arrivals. The spread is where the block's own
+port registers lie, and it is already inside the block's port slack. The
+second table gives how early or late the outside registers may be clocked
+against the budgets' reference at each corner, when the outside logic uses its
+whole budget. A register clocked late eats the setup slack of the block's
+inputs and the hold slack of its outputs, and one clocked early the other two,
+so each bound is the smallest of those slacks over the interface. For example,
+if the router's registers get ``clk`` 10 ps after the mean at SS, the worst
+CHI input of the development copy (``chi_rxreq_flitv``, 20.6 ps of setup
+slack) keeps 10.6 ps.
+
+``scripts/integration_table.py`` fills both tables from those four files and
+names the run and commit. The release run replaces the development figures
+below.
+
+.. port-clock-table-begin
+.. Generated by scripts/integration_table.py from port_clock_ss.csv, port_clock_ff.csv, port_slack_ss.csv, port_slack_ff.csv. Do not edit by hand.
+
+.. table:: Clock arrival at the port registers, from the block's clock pin, development copy, not the release, commit 016e121 (signoff-6 database)
+
+   =========== ====== ========= ======== ======== ========= ===========
+   clock       corner mean (ps) min (ps) max (ps) registers spread (ps)
+   =========== ====== ========= ======== ======== ========= ===========
+   ``clk``     SS     281.9     247.6    302.1    2365      54.5
+   ``clk``     FF     182.1     156.8    197.4    2365      40.6
+   ``reg_clk`` SS     94.8      87.3     99.7     76        12.4
+   ``reg_clk`` FF     55.7      50.7     59.2     76        8.5
+   =========== ====== ========= ======== ======== ========= ===========
+
+.. table:: How early and late the outside registers may be clocked, development copy, not the release, commit 016e121 (signoff-6 database)
+
+   ==================== =========== ====== ========== =========
+   outside logic        clock       corner early (ps) late (ps)
+   ==================== =========== ====== ========== =========
+   PHY adapter          ``clk``     SS     69.7       72.3
+   PHY adapter          ``clk``     FF     10.4       42.5
+   router               ``clk``     SS     54.3       20.6
+   router               ``clk``     FF     5.7        42.3
+   register bus         ``reg_clk`` SS     58.0       94.8
+   register bus         ``reg_clk`` FF     21.2       43.1
+   scan, chains 0 to 15 ``clk``     SS     28.9       100.7
+   scan, chains 0 to 15 ``clk``     FF     8.3        58.3
+   scan, chain 16       ``reg_clk`` SS     77.3       86.3
+   scan, chain 16       ``reg_clk`` FF     33.9       39.2
+   ==================== =========== ====== ========== =========
+
+.. port-clock-table-end
+
+The chip must hold the arrival at each outside register inside this window, at
+both corners, with its own skew and OCV counted. Where it can't, the outside
+logic must use correspondingly less than its budget.
+
+Integrator check
+~~~~~~~~~~~~~~~~
+
+``make integrator-check`` times the ports as an integrator would, in an
+OpenROAD session that reads no flow script: the kit's technology and cell
+LEF, ``clb.lef``, the kit's cell Liberty at one corner with ``clb_ss.lib`` or
+``clb_ff.lib``, a top netlist that instantiates the block alone with every
+port straight through (written from ``clb.v``), and ``clb_func_ss.sdc`` or
+``clb_func_ff.sdc``. It first requires the abstract, the model and the netlist
+to offer the same pins with the same directions. It then reads setup slack at
+SS and hold slack at FF at every budgeted port and compares them with the
+block's own slack from ``port_slack_ss.csv`` and ``port_slack_ff.csv``.
+
+A timing model written by ``write_timing_model`` holds no OCV derate, because
+OpenSTA moves the derates aside while it writes one. The top applies the
+constraints' derates to the model's clock-to-output arcs, but not to its setup
+and hold checks, so an input reads better at the top than in the block, by up
+to the OCV share of its path. A port therefore passes when its slack at the
+top lies between the block's own slack and the block's slack without derates,
+widened by 10 ps. A port that is unconstrained at the top fails, and so does
+any pin that one view has and another lacks.
+
+The 10 ps cover what the model approximates whatever the pin net. It times the
+clock pin with an ideal edge where the block's own timing has a BUFx2, it
+interpolates its load tables between points a factor of two apart, it uses one
+slew per input for early and late paths, and its one clock-to-output table
+comes from the late path and also serves the hold check. On the ports of the
+development copy whose pin net carries less than 5 fF, these put the top at
+most 4.1 ps outside the band at SS and 7.9 ps at FF (``reg_ack``, on its hold
+check).
+
+The model also stands a pin net in for a lumped capacitance at the pin, and
+that error grows with the wire between the pin and the block's first or last
+cell. In the development copy the SS check passes, and the FF check fails on
+48 ports whose pin nets carry 9.7 to 37 fF (the upper ``phy_rx_data`` bits,
+some ``chi_rxreq_flit`` inputs, and ``chi_txreq_flitv`` with some
+``chi_txreq_flit``, ``chi_txdat_flit`` and ``chi_txsnp_flit`` outputs). The
+outputs read up to 27 ps below the block's slack (``chi_txreq_flit[81]``) and
+the inputs up to 15 ps above its slack without derates
+(``chi_rxreq_flit[78]``). These ports have 36 ps or more of hold slack in the
+block, and the integrator should time them flat from ``clb.v`` and the SPEF
+files rather than from the model.
+``make integrator-check-fails`` hands the check the FF model as the SS one and
+passes only when the check fails at its comparison.
 
 Test
 ----
@@ -59,38 +222,65 @@ The views are written from the routed and filled block by ``make handoff``
 into ``build/clb/handoff/``. Timing is taken one corner at a time, each in an
 OpenROAD session of its own, with parasitics extracted from the routed layout.
 
-=================================== ==================================================
-file                                content
-=================================== ==================================================
-``clb.gds``                         layout, as the flow streamed it
-``clb.lef``                         abstract, pins in the order of the port table in
-                                    the Inula-CLB interface, bus bits from 0 up, then
-                                    ``VDD`` and ``VSS``
-``clb.v``                           netlist without taps and fill
-``clb_pg.v``                        netlist with supply pins and every instance, for LVS
-``clb_ss.lib``, ``clb_ff.lib``      timing models of the functional mode
-``clb_ss.spef``, ``clb_ff.spef``    extracted parasitics
-``clb_func.sdc``, ``clb_shift.sdc`` constraints of each mode as the block resolves
-                                    them, in ps and fF
-``clock_ss.rpt``, ``clock_ff.rpt``  clock insertion delay, skew and mean arrival
-``cells.rpt``                       hold-buffer and SLVT shares, utilization, outline
-=================================== ==================================================
+========================================= ==================================================
+file                                      content
+========================================= ==================================================
+``clb.gds``                               layout, as the flow streamed it
+``clb.lef``                               abstract, pins in the order of the port table in
+                                          the Inula-CLB interface, bus bits from 0 up, then
+                                          ``VDD`` and ``VSS``, every used layer blocked
+``clb.v``                                 netlist without taps and fill
+``clb_pg.v``                              netlist with supply pins and every instance, for LVS
+``clb_ss.lib``, ``clb_ff.lib``            timing models of the functional mode
+``clb_func_ss.sdc``, ``clb_func_ff.sdc``  functional constraints of each timing model
+``clb_ss.spef``, ``clb_ff.spef``          extracted parasitics
+``clb_func.sdc``, ``clb_shift.sdc``       constraints of each mode as the block resolves
+                                          them, for the netlist, in ps and fF
+``port_clock_ss.csv``, ``..._ff.csv``     clock arrival at the port registers
+``port_clock_ss.rpt``, ``..._ff.rpt``     the same with the budgets' reference and the worst
+                                          slack per port group
+``port_slack_ss.csv``, ``..._ff.csv``     the block's own slack at each budgeted port, with
+                                          and without derates, and each input's slew
+``clock_ss.rpt``, ``clock_ff.rpt``        clock insertion delay, skew and mean arrival
+``cells.rpt``                             hold-buffer and SLVT shares, utilization, outline
+========================================= ==================================================
 
-The timing models carry no input driver. The constraints drive every input
-through a BUFx2, and ``write_timing_model`` would count that driver into each
-arc on top of the chip's own driver, so ``set_driving_cell`` is left out while
-a model is written. The fast model is written without the slow corner
-loaded, because with both corners in one session it gets the slow
-clock-to-output.
+``clb_func.sdc`` and ``clb_shift.sdc`` are written by ``write_sdc`` on the
+routed block, so they need neither the project's constraint files nor the
+sign-off procedures that these source. Their port delays count from a named
+register inside the block (``-reference_pin``), chosen near the mean clock
+arrival at SS, and OpenSTA takes that register's arrival at whatever corner it
+times. They serve the netlist with the SPEF files. They can't be read against
+the abstract, which has no such register and no SRAM library cells.
+
+The timing models come with constraints of their own. Each port delay there
+counts from the clock pin, with the reference register's early or late arrival
+at that corner added, which is how OpenSTA takes a reference pin for ``-min``
+and ``-max`` delays. The clock pins take an ideal edge, as the model was
+timed. ``write_timing_model`` counts an input's driving cell into every arc,
+and the clock pin's into every arc of the block, so the model is written
+without them. Each data input takes instead the slew that the BUFx2 gives it
+in the block's own timing (from ``port_slack_ss.csv`` or ``port_slack_ff.csv``),
+because the model's checks do not depend on the slew at the pin, and the
+model's constraints drive every data input through a BUFx2 again. The fast
+model is written without the slow corner loaded, because with both corners in
+one session it gets the slow clock-to-output.
 
 ASAP7 has one set of extraction rules, so both SPEF files carry the same wire
-RC and differ only in name. The SDC files are written by ``write_sdc`` on the
-routed block, so they need neither the project's constraint files nor the
-sign-off helper that these source. Their port delays count from a named
-register (``-reference_pin``) near the mean clock arrival at SS. That mean, which
-the chip's clock tree must meet at the PHY adapter and the router, is given
-per corner as ``clk_mean_arrival`` and ``reg_clk_mean_arrival`` in the clock
-reports.
+RC and differ only in name.
+
+SRAM views
+~~~~~~~~~~
+
+The SRAM macros have one typical Liberty view and no model at SS or FF. Paths
+that touch a macro take twice the OCV derate at both corners, and every
+timing, clock and power figure that includes a macro is an estimate. The port
+paths touch no macro, so the port figures above do not rest on them. What
+stays open is the macros' real timing at the corners, their clock arrival
+relative to the flops at SS and FF, and their power, which the IR-drop
+sign-off took as 5, 3 and 2 mW per 256x128, 128x64 and 64x64 macro. A chip
+that counts on the block's internal margins should repeat the block's timing
+with corner views of the macros once they exist.
 
 Measurements
 ~~~~~~~~~~~~
@@ -118,4 +308,6 @@ that include SRAM clock pins rest on the macros' typical-only Liberty and are
 estimates. ``make measure-fails`` feeds each script a wrong input (a placed
 block to the extraction, a block with one SRAM clock pin off its net, limits
 below the figures, and an abstract with a pin that the port table lacks) and
-passes only when each one fails or reports the miss.
+passes only when each one fails or reports the miss. ``make port-clock-fails``
+does the same for the port clock measure, with the clock pin of the register
+behind ``phy_tx_valid`` off its net.

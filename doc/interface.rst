@@ -194,9 +194,10 @@ Port timing
 
 The port budgets assume that the registers outside the block are clocked at
 the mean clock arrival of the block's own port registers, at each corner. The
-integrator must balance its clock to that arrival, which the hand-off timing
-report gives per corner. Within the block, port registers arrive within 30 ps
-of that mean.
+integrator must balance its clock to that arrival, which the integration
+notes give per corner (port clock arrival) from the hand-off's
+``port_clock_ss.csv`` and ``port_clock_ff.csv``. Within the block, port
+registers must arrive within 50 ps of that mean, which sign-off checks.
 
 =============== ================ ===========================
 ports           outside budget   assumed outside logic
