@@ -168,7 +168,8 @@ ci-flow: place
 	$(MAKE) check-floorplan-fails
 
 # The whole sign-off on a rebuilt design, then the project's own checks of what sign-off does
-# not measure. Each own check also runs once on a bad input and must fail there.
+# not measure and the hand-off views. Each own check also runs once on a bad input and must
+# fail there.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = scan-sim scan-sim-fails reset-x reset-x-fails measure measure-check measure-fails \
              power-ratio power-ratio-fails
@@ -176,6 +177,7 @@ signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; done; \
+	$(MAKE) handoff || { echo "hand-off views failed"; status=1; }; \
 	exit $$status
 
 # Project checks that sign-off does not make, one file each
