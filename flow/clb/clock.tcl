@@ -170,7 +170,9 @@ report_clock_roots
 # An SRAM clock buffer drives two macro clock pins and lands later after its cluster net than a
 # leaf gate does, so SRAMs on late clusters set the insertion delay and the skew. Those that
 # land after 90% of the flops are fed from the net ahead of their cluster buffer, unless that
-# would bring them ahead of the earliest 10%.
+# would bring them ahead of the earliest 10%, or that net's driver is more than a cluster
+# span away. A feed from a distant upper net loaded the whole branch: in a trial, 18 clusters
+# below it came 60 ps late.
 set flop_arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
     if {[get_property [$pin instance] ref_name] ni $macro_masters} {
@@ -198,7 +200,14 @@ foreach inst [$block getInsts] {
         }
     }
     set step [expr {[get_property [get_pins $cluster/Y] arrival_max_rise] - [get_property [get_pins $cluster/A] arrival_max_rise]}]
-    if {$arrival > $late && $arrival - $step > $early} {
+    set upper [net_driver [[[$driver getInst] findITerm A] getNet]]
+    if {$upper eq "NULL"} {
+        continue
+    }
+    lassign [[$upper getInst] getLocation] upper_x upper_y
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($upper_x - $x) + abs($upper_y - $y)) / double([$block getDbUnitsPerMicron])}]
+    if {$arrival > $late && $arrival - $step > $early && $distance <= $cts_cluster_diameter} {
         [$inst findITerm A] connect [[[$driver getInst] findITerm A] getNet]
         puts [format "clock: %s at %.1f ps (flops %.1f to %.1f), fed from ahead of %s" \
                   [$inst getName] $arrival $early $late $cluster]
