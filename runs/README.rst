@@ -35,9 +35,14 @@ Timing in the cts-1 and route-1 rows is the flow's own (placement estimates,
 and OpenROAD's extraction), in both modes at both corners. The signoff-1 row
 is the ``slack`` check of ``signoff run``, with its own extraction.
 
-Function runs (bench and mutants) are recorded in ``function_1.rst``, and
-the Murphi models in ``model_1.rst``.
+Function runs (bench and mutants) are recorded in ``function_1.rst``,
+``function_2.rst`` and ``function_3.rst`` (exact ``LOST_FLITS``, run
+function-3 on commit c48de61's RTL), and the Murphi models in ``model_1.rst``.
+The integrator's reading of the hand-off views is in ``integration_1.rst``
+(run integration-1, on the signoff-6 database).
 
 The layout pictures are ``clb_place.png`` and ``clb_place_small.png`` (placed)
-and ``clb_route.png`` and ``clb_route_small.png`` (routed, M6 and M7 only). They
-are made by ``scripts/layout_picture.py`` from the database's DEF.
+and ``clb_route.png`` and ``clb_route_small.png`` (routed, M6 and M7 only),
+made by ``scripts/layout_picture.py`` from the database's DEF, and
+``clb_floorplan.png`` (macros labelled, cells by half, no wires), made by
+``make floorplan-picture``.
