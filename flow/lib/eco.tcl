@@ -70,6 +70,46 @@ proc eco_end {stage} {
             dict set touched [$net getName] $net
         }
     }
+    # A new or resized cell changes its neighbours' pin access, and the router stopped with
+    # DRT-1231 on an untouched flop beside a new hold buffer. So the nets of the cells in the
+    # rows next to a changed cell, within 1 um of it, are rerouted too.
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::eco_before $name] || [dict get $::eco_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            lappend changed $inst
+        }
+    }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set rows {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend rows [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
+    }
+    set reach [expr {[$block getDbUnitsPerMicron]}]
+    set neighbours 0
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set row [expr {[$box yMin] / $row_height}]
+        foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+            if {![dict exists $rows $near]} {
+                continue
+            }
+            foreach entry [dict get $rows $near] {
+                lassign $entry x0 x1 other
+                if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} {
+                    continue
+                }
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+                        dict set touched [$net getName] $net
+                        incr neighbours
+                    }
+                }
+            }
+        }
+    }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -88,12 +128,26 @@ proc eco_end {stage} {
         puts $record "cells_$kind $count"
     }
     puts $record "nets_rerouted [dict size $touched]"
+    puts $record "nets_rerouted_beside_changed_cells $neighbours"
     puts $record "nets_without_wires $unrouted"
     puts $record "cells_locked [llength $locked]"
     close $record
-    puts "eco: [dict get $counts added] cells added, [dict get $counts resized] resized, [dict get $counts moved] moved, [dict get $counts removed] removed, [dict size $touched] nets rerouted ($unrouted without wires)"
+    puts "eco: [dict get $counts added] cells added, [dict get $counts resized] resized, [dict get $counts moved] moved, [dict get $counts removed] removed, [dict size $touched] nets rerouted ($neighbours of them beside changed cells, $unrouted without wires)"
 
-    detailed_route -output_drc $::out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    # Should the router still stop on pin access, the block is routed again whole on its
+    # guides, as the round did before it was incremental, and the report says so.
+    if {[catch {detailed_route -output_drc $::out/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+        set record [open $::out/$stage.changes.rpt a]
+        puts $record "full_reroute after $message"
+        close $record
+        puts "eco: incremental route stopped with $message, every signal wire cleared and the block routed again"
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route -output_drc $::out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    }
     set violations [detailed_route_num_drvs]
     if {$violations > 0} {
         error "ECO route left $violations violations"
