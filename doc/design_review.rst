@@ -110,9 +110,12 @@ F1   With the SRAM clock pins counted, the clock reached   medium   clock cells 
      skew was 86.1 ps (limits 350 and 80 ps). Each SRAM             ahead of their cluster buffer, before balance,    release_1.rst``)
      clock buffer drives two macro pins and lands later             hold repair and routing; tree balance picks the
      than a leaf gate.                                              chain and the root's Vt nearest the latest tree
-F2   The ECO round rerouted the whole block, and the       medium   incremental round: unchanged cells locked, only   ``5_3_eco.changes.rpt`` of the
-     reroute alone lost 0.7 ps of hold at FF (run                   the nets of changed cells rerouted; extraction    release run
-     signoff-6).                                                    in a session of its own
+F2   The ECO round rerouted the whole block, and the       medium   open: an incremental round (unchanged cells       ``5_3_eco.changes.rpt`` of the
+     reroute alone lost 0.7 ps of hold at FF (run                   locked, only changed nets rerouted) routed clean  release run; ``runs/clock_3.rst``
+     signoff-6).                                                    once but stopped with DRT-1231 on the final
+                                                                    block, so the round still reroutes on its guides
+                                                                    and reports what it changed; extraction runs in
+                                                                    a session of its own
 F3   After a link loss in full traffic up to four flits    medium   the packer and frame registers are counted when   ``test=linkloss`` and
      taken from the mesh neither left nor were counted,             the link fails, so ``LOST_FLITS`` follows exactly ``test=review``, exact count
      so ``LOST_FLITS`` after a fatal error was not                  from the flits seen at the ports (interface,      after every failure (run

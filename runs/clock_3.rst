@@ -95,5 +95,25 @@ trial      flow                                                       result
                                                                       372 ps at SS (flow's
                                                                       extraction), from the feed on
                                                                       the queue tree's upper net
-3          as 2, with the feed limited to a cluster span              run signoff-7, see below
+3          as 2, with the feed limited to a cluster span, which then  routed (run signoff-7); global
+           moved no buffer                                            route: setup +20.2 ps, hold
+                                                                      +10.0 ps, centres 288 to 299
+                                                                      ps; after routing, at SS with
+                                                                      the flow's extraction: latest
+                                                                      flop 297.6 ps, latest SRAM
+                                                                      312.1 ps
 ========== ========================================================== ==============================
+
+Trial 3 is the committed flow, and the release run rebuilt it from a fresh
+clone (``runs/release_1.rst``), where ``make measure`` gives the final
+figures.
+
+The ECO round of trial 3, then incremental, stopped in detailed routing with
+DRT-1231 (a pin without an access point) on an untouched flop beside a new
+hold buffer, ``u_link_ctrl.drain_count[8]``. Clearing the wires of every cell
+beside a changed cell as well (3,889 nets rerouted in all) gave the same stop
+in the second iteration, and a retry in the same session with every wire
+cleared stalled at 283 violations for 64 iterations. The round therefore
+routes the block again on its guides, as before. The incremental round had
+routed clean once, on the signoff-5 block (237 cells added, 7 resized, 484
+nets rerouted, hold from -15.1 to +9.6 ps).
