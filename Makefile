@@ -89,7 +89,11 @@ $(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb FORCE
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/$(DESIGN)/eco.tcl
 
-$(BUILD)/6_final.stamp: $(BUILD)/5_3_eco.odb FORCE
+$(BUILD)/5_4_swap.stamp: $(BUILD)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/$(DESIGN)/swap.tcl -- $(NUM_THREADS)
+$(BUILD)/5_4_swap.odb: $(BUILD)/5_4_swap.stamp
+	$(OPENROAD) -log $(BUILD)/5_4_swap.log flow/$(DESIGN)/swap.tcl
+$(BUILD)/6_final.stamp: $(BUILD)/5_4_swap.odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/finish.tcl
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	$(OPENROAD) -log $(BUILD)/6_final.log flow/lib/finish.tcl
@@ -107,7 +111,7 @@ $(BUILD)/%.shift.ok: $(BUILD)/%.odb $(BUILD)/%.stamp flow/lib/check_constraints.
 	STAGE=$* MODE=shift $(OPENROAD) -log $(BUILD)/$*.shift.check.log flow/lib/check_constraints.tcl
 	touch $@
 
-.PHONY: synth floorplan pdn global_place scan place cts global_route route eco finish
+.PHONY: synth floorplan pdn global_place scan place cts global_route route eco swap finish
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_1_floorplan.odb
 pdn:          $(BUILD)/2_2_pdn.odb
@@ -118,6 +122,7 @@ cts:          $(BUILD)/4_cts.odb $(BUILD)/4_cts.func.ok $(BUILD)/4_cts.shift.ok
 global_route: $(BUILD)/5_1_global_route.odb
 route:        $(BUILD)/5_2_route.odb
 eco:          $(BUILD)/5_3_eco.odb
+swap:         $(BUILD)/5_4_swap.odb
 finish:       $(BUILD)/6_final.gds
 
 # Constraints and taps of the placed block, as sign-off reads them

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_LIB)/common.tcl
 
-open_stage 5_3_eco
+open_stage 5_4_swap
 
 filler_placement $kit_fill_cells
 global_connect
