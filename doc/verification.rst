@@ -233,6 +233,11 @@ steady window, which power analysis can use), ``tx_latency_cycles`` and
 Coverage and mutants
 --------------------
 
+In the release run (release-1, ``runs/release_1.rst``) sign-off's ``bench``,
+``gatesim``, ``coverage`` and ``mutants`` checks passed on the release RTL and
+on its synthesized and final netlists. The figures below are those of run
+function-3 on the same RTL.
+
 Sign-off measures the twelve runs together. These figures come from run
 function-3: ``signoff run signoff/clb.toml --only coverage`` and ``signoff
 run signoff/clb.toml -j 4 --only mutants``, with and without ``--seed 2``, on

@@ -29,6 +29,12 @@ signoff-5    76b277d        final, GDS   +3.6     0        +7.9      0          
 signoff-6    016e121        final, GDS   +21.1    0        -0.7      0          0        6,348      ``signoff_1.rst``
                             (hold FAIL,
                             not kept)
+signoff-7    d68ad94        routed, ECO  -        -        -         0          not run  -          ``clock_3.rst``
+                            stopped
+                            (DRT-1231)
+release-1    cd301d5        clean        +15.0    0        +4.2      0          0        6,336      ``release_1.rst``
+                            clone, GDS
+                            (PASS)
 ============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
 
 Timing in the cts-1 and route-1 rows is the flow's own (placement estimates,
