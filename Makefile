@@ -40,7 +40,8 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	$(FLOW_ENV) yosys -q -l $(BUILD)/1_synth.log -c flow/lib/synth.tcl
 
 $(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/floorplan_helpers.tcl flow/$(DESIGN)/floorplan.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/floorplan_helpers.tcl flow/$(DESIGN)/floorplan.tcl \
+	    flow/$(DESIGN)/floorplan_pins.tcl flow/$(DESIGN)/port_strip.tcl
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.stamp
 	$(OPENROAD) -log $(BUILD)/2_1_floorplan.log flow/lib/floorplan.tcl
 
@@ -50,7 +51,7 @@ $(BUILD)/2_2_pdn.odb: $(BUILD)/2_2_pdn.stamp
 	$(OPENROAD) -log $(BUILD)/2_2_pdn.log flow/lib/pdn.tcl
 
 $(BUILD)/3_1_global_place.stamp: $(BUILD)/2_2_pdn.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/global_place.tcl -- $(NUM_THREADS)
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/global_place.tcl flow/$(DESIGN)/port_strip.tcl flow/$(DESIGN)/port_place.tcl -- $(NUM_THREADS)
 $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.stamp
 	$(OPENROAD) -log $(BUILD)/3_1_global_place.log flow/lib/global_place.tcl
 
@@ -131,7 +132,8 @@ early: $(BUILD)/3_3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_place.odb
 
 # Floorplan and scan targets on the placed block. The second target feeds the check a
-# core wider than the frozen outline and passes only if the check then fails.
+# core wider than the frozen outline, then a north strip deeper than the floorplan's, and
+# passes only if the check fails on each.
 .PHONY: check-floorplan check-floorplan-fails
 check-floorplan: $(BUILD)/3_3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -139,8 +141,26 @@ check-floorplan-fails: $(BUILD)/3_3_place.odb
 	@if CHECK_OVERRIDES="core_width=260.0" $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_fails.log 2>&1; then \
 	    echo "check_floorplan passed a wrong outline"; exit 1; \
 	else \
-	    grep "FAIL setting_outline" $(BUILD)/check_floorplan_fails.log && echo "check_floorplan failed as it should"; \
+	    grep "FAIL setting_outline" $(BUILD)/check_floorplan_fails.log; \
 	fi
+	@if CHECK_OVERRIDES="target_strip_rows_north=20" $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_strip.log 2>&1; then \
+	    echo "check_floorplan passed macros inside a deeper strip"; exit 1; \
+	else \
+	    grep -m 3 "FAIL strip north\|FAIL port_strip_north" $(BUILD)/check_floorplan_strip.log && echo "check_floorplan failed as it should"; \
+	fi
+
+# Release 1.0's floorplan database, built from that commit's own files in a folder of its own.
+# Sign-off's frozen check holds the final block's outline and pins to it.
+RELEASE_1_0     = 8d9fe28ca7a93e75a9852afa6061dc3bd7be710f
+REFERENCE_DIR   = build/release-1.0
+REFERENCE_FLOORPLAN = $(REFERENCE_DIR)/clb/2_1_floorplan.odb
+.PHONY: reference-floorplan
+reference-floorplan: $(REFERENCE_FLOORPLAN)
+$(REFERENCE_FLOORPLAN):
+	git cat-file -e $(RELEASE_1_0)^{commit} || { echo "commit $(RELEASE_1_0) of release 1.0 is not in this clone"; exit 1; }
+	rm -rf $(REFERENCE_DIR) && mkdir -p $(REFERENCE_DIR)/src
+	git archive $(RELEASE_1_0) | tar -x -C $(REFERENCE_DIR)/src
+	$(MAKE) -C $(REFERENCE_DIR)/src floorplan BUILD=$(abspath $(REFERENCE_DIR))/clb NUM_THREADS=$(NUM_THREADS)
 
 .PHONY: clean-flow
 clean-flow:
@@ -178,7 +198,7 @@ ci-flow: place
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = scan-sim scan-sim-fails reset-x reset-x-fails measure measure-check measure-fails \
              power-ratio power-ratio-fails
-signoff: finish
+signoff: finish $(REFERENCE_FLOORPLAN)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; done; \

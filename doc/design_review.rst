@@ -124,3 +124,44 @@ F4   Survivors of the second mutant draw that a test can   low      checks on th
      reach (lost reset of ``rx_ack_owed``, ``rx_nak_owed``          nak acks and a nak behind the partner's nak       logic 19 of 20 (run
      timing, flits packed outside RUN).                                                                               function-3)
 ==== ===================================================== ======== ================================================= ===============================
+
+Port strip review
+-----------------
+
+Release 1.1 moves the port registers of the north and south edges into strips
+of standard-cell rows beside their pins, and the macros back from the pin
+edges (specification, Floorplan). The RTL, the outline and the pins are
+unchanged. These rows work through what the move can break; each names the
+run or check that covers it.
+
+==== ===================================================== ======== ================================================= ===============================
+id   failing case                                          severity fix                                               covered by
+==== ===================================================== ======== ================================================= ===============================
+S1   Hold at FF between a macro's outputs and a register   medium   none needed in the floorplan: hold repair runs    sign-off ``slack`` (hold, func
+     that now sits nearer or further away: the replay row           after the tree at both corners, and the ECO       and shift, FF) on the release
+     moved 5.5 um up and the queues and staging macros 6            round repairs it again on the routed block        run (``runs/release_2.rst``)
+     um down, so the read data reaches some registers
+     sooner. Port inputs now reach their registers over
+     a few microns instead of tens.
+S2   The clock tree reaches the strips at the far corners  high     tree balance routes each edit of the root chains  ``make measure`` and
+     of the die late, and early trees sit in the middle:            before it estimates it (``clock_balance.tcl``);   ``measure-check`` (skew over
+     at global route (run strip-2) skew over the flops              the strips' registers stay on their own leaves    flops and SRAM clock pins, SS
+     read 84.8 ps against 80, from a balance that took                                                                and FF) on the release run;
+     new delay buffers without wires                                                                                  ``runs/port_strip_1.rst``
+S3   Power rails and taps in the strip: the strips are     medium   the strip rows are ordinary rows with taps at the sign-off ``placement`` (taps),
+     full rows at the core edge, and the port slots could           flow's distance; the slot search skips taps and   ``grid`` and ``ir``;
+     cover a tap or leave a row without one                         end caps, and legalization keeps them             ``make check-floorplan``
+S4   Scan chain order after the move: port registers now   low      the chains are stitched after global placement by ``make scan-sim`` (17 chains
+     lie in long thin bands, so a leaf may span a strip             clock leaf, so the strips' registers join the     shifted through) and sign-off
+     and a shift path cross it                                      chains of their own leaves; scan_en's tree root   ``slack`` in the shift mode
+                                                                    stands at its pin
+S5   The receive path's 7-cycle and the transmit path's    medium   none: the cycle counts are the RTL's, and the     sign-off ``bench`` (``test=
+     6-cycle latency with the longer internal wires from            longer wires are timed like any other path        latency``, on the RTL and on
+     the registers in the strips to the logic                                                                         both netlists) and ``slack``
+S6   A port that enters logic without a register (credit  medium   its port buffer stands beside its pin in the      ``make measure`` (pin-net
+     returns, ``phy_link_up``, ``scan_en``) keeps a long            strip or the rows at the pin, and the buffer      figure, every port) on the
+     pin net: at placement 7 to 14 fF (run strip-1)                 drives the long wire inside the block             release run
+S7   The macros moved down in front of the west pins,      medium   the west queue column stands 14 um off the west   ``make check-floorplan``
+     which stay where release 1.0 put them                          edge; sign-off's ``frozen`` check holds the pins  (macro edges), sign-off
+                                                                    and outline to release 1.0's floorplan            ``frozen``
+==== ===================================================== ======== ================================================= ===============================

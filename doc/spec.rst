@@ -632,26 +632,50 @@ the middle of the south edge.
 =================== ==========================================================
 region              content
 =================== ==========================================================
-south, TX half      PHY transmit register, CRC combine, live header,
-                    ``phy_tx_data`` with bit 511 next to the seam
+south, TX half      port strip with the PHY transmit registers beside their
+                    pins, CRC combine, live header, ``phy_tx_data`` with bit
+                    511 next to the seam
 middle, TX half     the 4 replay macros as two back-to-back pairs, each macro's
                     pin edge facing the logic column of its 128-bit slice
-north, TX half      CHI input registers, control queues next to the seam,
-                    5 staging macros above the logic columns
-south, RX half      PHY receive register, CRC and sequence check, the check
-                    next to the seam
-north, RX half      10 receive-queue macros in two rows of five, DAT on top
-                    under its CHI output registers
+north, TX half      port strip with the CHI input registers, control queues
+                    next to the seam, 5 staging macros under the strip, above
+                    the logic columns
+south, RX half      port strip with the PHY receive registers, CRC and
+                    sequence check, the check next to the seam
+north, RX half      port strip with the CHI output registers, then 10
+                    receive-queue macros in two rows of five, DAT on top
 west edge           register port, scan ports, ``rst_n``
 =================== ==========================================================
 
+Port strips. Along the north and south edges the macros stand back from the
+pins by a strip of standard-cell rows and the macros' 2 um halo: 15 rows
+(4.05 um) on the north edge and 13 rows (3.51 um) on the south edge. A port
+register is the flop that an input port reaches, or that drives an output
+port, through buffers and inverters alone. Each one stands in the strip beside
+its pin, with the cells between it and the pin, so that the port's pin net is
+a few microns long and the hand-off timing model, which lumps that net into a
+capacitance at the pin, stays close to the block's own timing. A port that
+enters logic without a register of its own (the credit returns,
+``phy_link_up``) gets its port buffer beside its pin instead, and the scan
+enable tree its root buffer. The strip's depth follows from the registers per
+micron of edge. The north edge carries 4.99 port registers a micron, each with
+its scan twin, output inverter and port buffer taking up to 1.78 um of row;
+the south edge carries 4.19 a micron. At a fill of 0.6 that is 15 and 13 rows.
+The fill is as high as the core's height allows: the replay macros (84 um)
+and the staging macros beside them (28 um) take 112 of the core's 123.66 um
+and the halos 4 more, which leaves 28 rows for both strips. The rest of each
+strip row is left for taps, the clock tree, timing repair and hold buffers.
+The outline and every pin stay as in release 1.0, so the receive queues move
+6 um down in front of the upper west pins, and the west queue column stands
+14 um off the west edge.
+
 Macros stay upright (R0 or MY) with their pins facing logic. Side by side they
 abut on their pinless edges or stand at least 14 um apart, because shorter
-rows get no taps, and a macro at the core edge sits flush with it. The replay
+rows get no taps, and a macro at the west or east core edge sits flush with
+it. The replay
 pins are 24 nm squares that the router reaches only where an M4 and an M5
 track cross them, so each replay macro is placed with its pin edge on the
-track grid (48 nm pitch). The replay row therefore stands 24 nm above the
-south edge, and the two macros of a pair stand 40 nm apart. Signals
+track grid (48 nm pitch), and the two macros of a pair stand 40 nm apart. Signals
 route on M1 to M7. The power grid runs from the M1 and M2 rails through M5
 to M7 straps to an M8 and M9 mesh, with six M9 straps per rail on a 40 um
 pitch as the block's supply pins. Every macro has M5 and M7 straps of its

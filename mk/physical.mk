@@ -40,7 +40,19 @@ $(MEASURE_DIR)/cells.rpt: $(MEASURE_DIR)/settings.stamp scripts/cell_report.tcl 
 	rm -f $@
 	$(FINAL_ENV) $(PHYSICAL_RUN) -log $(MEASURE_DIR)/cells.log scripts/cell_report.tcl
 
-MEASURE_REPORTS = $(PHYSICAL_CORNERS:%=$(MEASURE_DIR)/clock_%.rpt) $(MEASURE_DIR)/cells.rpt
+# wire capacitance of the ports' pin nets at SS, from the routed SPEF or placement estimates
+ifeq ($(FINAL_PARASITICS),extracted)
+PIN_NET_SPEF = $(HANDOFF_DIR)/clb_ss.spef
+else
+PIN_NET_SPEF = $(MEASURE_DIR)/pin_nets_estimate.csv
+endif
+$(MEASURE_DIR)/pin_nets_estimate.csv: $(MEASURE_DIR)/settings.stamp scripts/pin_nets_estimate.tcl $(FLOW_COMMON)
+	CORNER=ss PIN_NET_CSV=$@ $(FINAL_ENV) $(PHYSICAL_RUN) -log $(MEASURE_DIR)/pin_nets_estimate.log scripts/pin_nets_estimate.tcl
+$(MEASURE_DIR)/pin_nets.rpt: $(MEASURE_DIR)/settings.stamp scripts/pin_nets.py $(PIN_NET_SPEF)
+	rm -f $@
+	python3 scripts/pin_nets.py $(PIN_NET_SPEF) $@ --corner ss --parasitics $(FINAL_PARASITICS)
+
+MEASURE_REPORTS = $(PHYSICAL_CORNERS:%=$(MEASURE_DIR)/clock_%.rpt) $(MEASURE_DIR)/cells.rpt $(MEASURE_DIR)/pin_nets.rpt
 
 .PHONY: measure measure-check measure-fails handoff
 measure: $(MEASURE_REPORTS)
@@ -76,10 +88,20 @@ measure-fails: $(MEASURE_DIR)/settings.stamp $(FINAL_SPEF:%=$(HANDOFF_DIR)/clb_s
 	@grep "^figure clk_insertion_max_flops .* MISS" $(MEASURE_FAILS_DIR)/clock_ss.rpt
 	@grep "^figure hold_share .* MISS" $(MEASURE_FAILS_DIR)/cells.rpt
 	@grep "^figure slvt_share .* MISS" $(MEASURE_FAILS_DIR)/cells.rpt
+	@python3 scripts/pin_nets.py $(HANDOFF_DIR)/clb_ss.spef $(MEASURE_FAILS_DIR)/pin_nets.rpt --limit 0.001 \
+	    > $(MEASURE_FAILS_DIR)/pin_nets.log 2>&1
+	@grep "^figure pin_nets_over_limit .* MISS" $(MEASURE_FAILS_DIR)/pin_nets.rpt
+	@echo "pin-net report on a SPEF without its port section"
+	@sed '/^\*PORTS/,/^\*D_NET/{/^\*D_NET/!d}' $(HANDOFF_DIR)/clb_ss.spef > $(MEASURE_FAILS_DIR)/no_ports.spef
+	@if python3 scripts/pin_nets.py $(MEASURE_FAILS_DIR)/no_ports.spef $(MEASURE_FAILS_DIR)/no_ports.rpt \
+	    > $(MEASURE_FAILS_DIR)/no_ports.log 2>&1; then \
+	    echo "pin_nets.py read a SPEF without ports"; exit 1; fi
+	@grep "no \*PORTS section" $(MEASURE_FAILS_DIR)/no_ports.log
 	@echo "measure-check on those reports"
 	@if tclsh scripts/measure_check.tcl $(MEASURE_FAILS_DIR) > $(MEASURE_FAILS_DIR)/check.log 2>&1; then \
 	    echo "measure_check.tcl passed reports with misses"; exit 1; fi
 	@grep "MISS hold_share" $(MEASURE_FAILS_DIR)/check.log
+	@grep "MISS pin_nets_over_limit" $(MEASURE_FAILS_DIR)/check.log
 	@echo "pin order of an abstract with a pin outside the port table"
 	@if tclsh scripts/handoff_lef_order.tcl tests/cases/lef_unknown_pin.lef doc/interface.rst \
 	    $(MEASURE_FAILS_DIR)/unknown_pin.lef > $(MEASURE_FAILS_DIR)/lef_order.log 2>&1; then \

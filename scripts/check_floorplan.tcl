@@ -19,6 +19,14 @@ set target_channel 14.0
 set target_top_signal_layer M7
 set target_chains 17
 set target_reg_clk_chains 1
+# Port strips (the floorplan's derivation: registers per micron of edge, slot width, fill)
+set target_strip_rows_north 15
+set target_strip_rows_south 13
+set target_port_registers_north 1224
+set target_port_registers_south 1024
+# How far a port register may stand sideways of its pin: the slot search moves a slot up to
+# 3 um along its row, and legalization a little more
+set target_port_sideways_um 4.0
 set flush_tolerance 0.048
 set failures 0
 set checks 0
@@ -90,9 +98,15 @@ foreach inst $macros {
     verdict "fixed $name" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "[$inst getPlacementStatus]"
     verdict "inside $name" [expr {$x0 >= $core_x0 - 1e-6 && $y0 >= $core_y0 - 1e-6 && $x1 <= $core_x1 + 1e-6 && $y1 <= $core_y1 + 1e-6}] \
         "box $x0 $y0 $x1 $y1 leaves the core"
-    foreach {edge gap} [list west [expr {$x0 - $core_x0}] east [expr {$core_x1 - $x1}] south [expr {$y0 - $core_y0}] north [expr {$core_y1 - $y1}]] {
+    foreach {edge gap} [list west [expr {$x0 - $core_x0}] east [expr {$core_x1 - $x1}]] {
         verdict "edge $edge $name" [expr {$gap < $flush_tolerance || $gap >= $target_channel}] \
             "[format %.3f $gap] um from the core's $edge edge"
+    }
+    # north and south: clear of the port strip and the macro halo
+    foreach {edge gap} [list south [expr {$y0 - $core_y0}] north [expr {$core_y1 - $y1}]] {
+        set clear [expr {[set target_strip_rows_$edge] * $kit_row_height + $macro_halo}]
+        verdict "strip $edge $name" [expr {$gap >= $clear - 1e-6}] \
+            "[format %.3f $gap] um from the core's $edge edge, the strip and halo need [format %.3f $clear] um"
     }
     set master [[$inst getMaster] getName]
     set half [expr {($x0 + $x1) / 2.0 > $seam ? "east" : "west"}]
@@ -120,6 +134,40 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
             verdict "spacing $pair" [expr {abs($dy) < 1e-6 || $dy >= $target_channel}] "[format %.3f $dy] um apart one above the other"
         }
     }
+}
+
+# port strips as the floorplan recorded them, and each port register in its strip beside its pin
+verdict strip_rows [expr {[dict exists $floorplan strip_rows] && [dict get $floorplan strip_rows] eq \
+    [list north $target_strip_rows_north south $target_strip_rows_south]}] \
+    "the floorplan records [expr {[dict exists $floorplan strip_rows] ? [dict get $floorplan strip_rows] : "no strip"}],\
+    the plan derives north $target_strip_rows_north and south $target_strip_rows_south rows"
+source $::env(BLOCK_DIR)/port_strip.tcl
+set strip_found {north 0 south 0}
+set strip_bad {north {} south {}}
+set strip_far {north 0.0 south 0.0}
+foreach port [strip_ports] {
+    lassign $port name bterm chain x edge
+    dict incr strip_found $edge
+    set flop [lindex $chain end]
+    set box [$flop getBBox]
+    set depth [expr {[set target_strip_rows_$edge] * $kit_row_height}]
+    if {$edge eq "north"} {
+        set inside [expr {[microns [$box yMin]] >= $core_y1 - $depth - 1e-6}]
+    } else {
+        set inside [expr {[microns [$box yMax]] <= $core_y0 + $depth + 1e-6}]
+    }
+    set sideways [expr {abs([microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] - $x)}]
+    dict set strip_far $edge [expr {max([dict get $strip_far $edge], $sideways)}]
+    if {!$inside || $sideways > $target_port_sideways_um} {
+        dict lappend strip_bad $edge "$name ([$flop getName] [expr {$inside ? "" : "outside the strip, "}][format %.2f $sideways] um sideways)"
+    }
+}
+foreach edge {north south} {
+    puts "port registers, $edge: [dict get $strip_found $edge] found, farthest [format %.2f [dict get $strip_far $edge]] um sideways of its pin"
+    verdict "port_registers_$edge" [expr {[dict get $strip_found $edge] == [set target_port_registers_$edge]}] \
+        "[dict get $strip_found $edge] port registers found on the $edge edge, the netlist has [set target_port_registers_$edge]"
+    verdict "port_strip_$edge" [expr {![llength [dict get $strip_bad $edge]]}] \
+        "[llength [dict get $strip_bad $edge]] port registers out of place, first: [lrange [dict get $strip_bad $edge] 0 3]"
 }
 
 # pin sides per interface

@@ -10,6 +10,7 @@ set required {
     clock_ff.rpt {clk_insertion_max_flops clk_skew_flops clk_insertion_max_flops_srams clk_skew_flops_srams
                   reg_clk_insertion_max_flops reg_clk_skew_flops}
     cells.rpt    {hold_share slvt_share outline_ratio utilization}
+    pin_nets.rpt {pin_net_wire_max pin_nets_over_limit}
 }
 
 set problems {}
@@ -53,7 +54,7 @@ dict for {report names} $required {
             lappend problems "$report: no figure $name"
         }
     }
-    if {[string match clock_* $report] && $parasitics ne "extracted"} {
+    if {([string match clock_* $report] || $report eq "pin_nets.rpt") && $parasitics ne "extracted"} {
         lappend problems "$report: parasitics are [expr {$parasitics eq "" ? "not stated" : $parasitics}], not extracted from the routed layout"
     }
 }

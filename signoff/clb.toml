@@ -8,6 +8,13 @@ synth = "build/clb/1_synth.v"
 odb = "build/clb/6_final.odb"
 gds = "build/clb/6_final.gds"
 
+# The chiplet floorplan around the block is that of release 1.0: the outline and every pin's
+# shape, edge and order. make builds release 1.0's floorplan database from its commit.
+[frozen]
+start = "build/release-1.0/clb/2_1_floorplan.odb"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.1 moves macros and cells inside the block and leaves its boundary as released"
+
 # modes
 [[mode]]
 name = "func"

@@ -115,6 +115,22 @@ proc mean_or {values default} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# On global routes, the nets of new delay buffers have no route until they are routed, and an
+# estimate then takes them as bare pins: on one block the trees came out 20 ps later after the
+# next global route than the balance had estimated, and skew rose to 85 ps. Each edit is
+# therefore routed incrementally before it is estimated.
+proc begin_root_edit {estimate_arguments} {
+    if {"-global_routing" in $estimate_arguments} {
+        global_route -start_incremental
+    }
+}
+
+proc end_root_edit {estimate_arguments} {
+    if {"-global_routing" in $estimate_arguments} {
+        global_route -end_incremental -allow_congestion
+    }
+}
+
 # Parasitics must be estimated before the call, with propagated clocks, in the way that
 # estimate_arguments gives. The present chains are taken out of each tree's centre, and each
 # early tree gets the delay buffers that keep it below the latest tree's centre. A buffer
@@ -148,6 +164,7 @@ proc balance_clock_roots {estimate_arguments} {
     set best {}
     foreach option {{0 SL} {0 L} {0 R} {1 SL} {1 L} {1 R}} {
         lassign $option extra vt
+        begin_root_edit $estimate_arguments
         foreach name $::clock_tree_roots {
             if {$name ne $latest_tree} {
                 set root [$block findInst $name]
@@ -156,6 +173,7 @@ proc balance_clock_roots {estimate_arguments} {
                 set_root_vt $root $vt
             }
         }
+        end_root_edit $estimate_arguments
         estimate_parasitics {*}$estimate_arguments
         set target [arrival_centre [tree_flop_pins [$block findInst $latest_tree]]]
         foreach name $::clock_tree_roots {
@@ -173,9 +191,11 @@ proc balance_clock_roots {estimate_arguments} {
             set extra [expr {-$stages($name)}]
             set vt SL
         }
+        begin_root_edit $estimate_arguments
         remove_root_delays $root
         add_root_delays $root [expr {$stages($name) + $extra}]
         set_root_vt $root $vt
+        end_root_edit $estimate_arguments
         puts [format "clock: tree of %s, centre %.1f ps without delay, %d delay buffers of %.1f ps for %d, root in %sVT, %.1f ps from the latest" \
                   $name $bare($name) [expr {$stages($name) + $extra}] $step($name) $removed($name) $vt $error]
     }

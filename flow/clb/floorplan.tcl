@@ -41,13 +41,31 @@ set middle_column [expr {0.52 * ($column_free - $seam_column)}]
 set east_column [expr {$column_free - $seam_column - $middle_column}]
 set pair_a_x [expr {$seam + $seam_column}]
 set pair_b_x [expr {$pair_a_x + 2 * $replay_width + $middle_column}]
+set pair_a_x [expr {floor($pair_a_x / $macro_grid) * $macro_grid}]
+set pair_b_x [expr {floor($pair_b_x / $macro_grid) * $macro_grid}]
 
-# The replay row stands under the staging band. Where that leaves the south band too short
-# for rows with taps, the row is flush with the south edge and the PHY logic takes the columns.
-set replay_y [snap_down [expr {$core_y1 - $staging_height - $replay_height}] $macro_grid]
-if {$replay_y - $core_y0 < $macro_channel_min} {
-    set replay_y [snap_down [expr {$core_y0 + $macro_grid}] $macro_grid]
-}
+# Pins follow the data. Control channels sit next to the seam over the control queues,
+# DAT bits run outward from it, and the PHY words put their header and CRC bits at the seam.
+# The pins are frozen with release 1.0: every position below follows from the columns, which
+# the port strips leave alone, and the west pins end where the receive queues ended then.
+set control_end [expr {$pair_a_x + 2 * $replay_width}]
+set pin_west_top [expr {[snap_down [expr {$core_y1 - $queue_height}] $macro_grid] - $queue_height}]
+source $::env(BLOCK_DIR)/floorplan_pins.tcl
+
+# Port strips: rows along the north and south edges for the port registers, between the pins
+# and the macros, as deep as the registers per micron of edge need (port_strip.tcl). The
+# macros stand back from the pin edges by the strip and their halo.
+source $::env(BLOCK_DIR)/port_strip.tcl
+set strip_rows [strip_rows [strip_ports] $seam $strip_port_buffer_um]
+set strip_north [expr {[dict get $strip_rows north] * $kit_row_height}]
+set strip_south [expr {[dict get $strip_rows south] * $kit_row_height}]
+set macro_top [expr {$core_y1 - $strip_north - $macro_halo}]
+set macro_bottom [expr {$core_y0 + $strip_south + $macro_halo}]
+puts "strip: north [format %.2f $strip_north] um, south [format %.2f $strip_south] um"
+set floorplan_record [dict create strip_rows $strip_rows]
+
+# The replay row stands on the south strip, under the PHY transmit pins
+set replay_y [expr {ceil($macro_bottom / $macro_grid - 1e-6) * $macro_grid}]
 foreach {space size} [list "middle column" $middle_column "east column" $east_column] {
     if {$size < $macro_channel_min} {
         error "the core is too narrow: the $space is [format %.2f $size] um"
@@ -60,8 +78,6 @@ proc on_tracks {x orient width} {
     set pin [expr {$orient eq "R0" ? 0.012 : $width - 0.012}]
     return [expr {ceil(($x + $pin - 0.012) / 0.048 - 1e-6) * 0.048 + 0.012 - $pin}]
 }
-set pair_a_x [expr {floor($pair_a_x / $macro_grid) * $macro_grid}]
-set pair_b_x [expr {floor($pair_b_x / $macro_grid) * $macro_grid}]
 put_macro [lindex $replay 3] $pair_a_x $replay_y R0
 put_macro [lindex $replay 2] [on_tracks [expr {$pair_a_x + $replay_width}] MY $replay_width] $replay_y MY
 put_macro [lindex $replay 1] $pair_b_x $replay_y R0
@@ -77,7 +93,11 @@ set band_slots [list \
     [list [expr {$middle_center - $staging_width}] R0] \
     [list $seam_center MY] \
     [list [expr {$seam_center - $staging_width}] R0]]
-set staging_y [snap_down [expr {$core_y1 - $staging_height}] $macro_grid]
+set staging_y [snap_down [expr {$macro_top - $staging_height}] $macro_grid]
+# The staging macros stand beside the replay columns, so the two must not overlap in height
+if {$staging_y < $replay_y + $replay_height - 1e-6} {
+    error "the port strips leave the staging band [format %.3f [expr {$replay_y + $replay_height - $staging_y}]] um over the replay row"
+}
 foreach inst $staging slot $band_slots {
     lassign $slot x orient
     put_macro $inst $x $staging_y $orient
@@ -98,8 +118,16 @@ foreach index {3 4} {
 if {[lindex $rx_slots 3 0] - ([lindex $rx_slots 2 0] + $queue_width) < $macro_channel_min} {
     error "the core is too narrow for the receive queue pairs"
 }
-set queue_top_y [snap_down [expr {$core_y1 - $queue_height}] $macro_grid]
+set queue_top_y [snap_down [expr {$macro_top - $queue_height}] $macro_grid]
 set queue_low_y [expr {$queue_top_y - $queue_height}]
+# The west pins run up to where the low queue row ended in release 1.0. Where the strip has
+# moved the row down in front of them, the west column stands a channel off the edge.
+if {$pin_west_top - $pin_gap > $queue_low_y - $macro_halo} {
+    lset rx_slots 0 0 [expr {[lindex $rx_slots 0 0] + $macro_channel_min}]
+    if {[lindex $rx_slots 1 0] - ([lindex $rx_slots 0 0] + $queue_width) < $macro_channel_min} {
+        error "the west queue column leaves no channel to its neighbour"
+    }
+}
 foreach inst [lrange $queues 0 4] slot $rx_slots {
     lassign $slot x orient
     put_macro $inst $x $queue_top_y $orient
@@ -109,35 +137,3 @@ foreach inst [lrange $queues 5 9] slot $rx_slots {
     put_macro $inst $x $queue_low_y $orient
 }
 
-# Pins follow the data. Control channels sit next to the seam over the control queues,
-# DAT bits run outward from it, and the PHY words put their header and CRC bits at the seam.
-set pin_gap 1.0
-set control_end [expr {$pair_a_x + 2 * $replay_width}]
-set control_span [expr {$control_end - $seam}]
-
-set chi_rx_control {}
-set chi_tx_control {}
-foreach {network width} {req 128 snp 96 rsp 64} {
-    lappend chi_rx_control chi_rx${network}_flitv chi_rx${network}_lcrdv {*}[bus_bits chi_rx${network}_flit [expr {$width - 1}] 0]
-    lappend chi_tx_control chi_tx${network}_flitv chi_tx${network}_lcrdv {*}[bus_bits chi_tx${network}_flit [expr {$width - 1}] 0]
-}
-place_edge_pins $chi_rx_control north [expr {$seam + $pin_gap}] $control_end
-place_edge_pins $chi_tx_control north [expr {$seam - $pin_gap}] [expr {$seam - $control_span}]
-
-set chi_rx_dat [list chi_rxdat_flitv chi_rxdat_lcrdv {*}[bus_bits chi_rxdat_flit 319 0]]
-set chi_tx_dat [list chi_txdat_flitv chi_txdat_lcrdv {*}[bus_bits chi_txdat_flit 319 0]]
-place_edge_pins $chi_rx_dat north [expr {$control_end + $pin_gap}] [expr {$core_x1 - $pin_gap}]
-place_edge_pins $chi_tx_dat north [expr {$seam - $control_span - $pin_gap}] [expr {$core_x0 + $pin_gap}]
-
-place_edge_pins {clk} south $seam $seam
-place_edge_pins [list phy_tx_valid {*}[bus_bits phy_tx_data 511 0]] south [expr {$seam + $pin_gap}] [expr {$core_x1 - $pin_gap}]
-place_edge_pins [list phy_rx_valid phy_link_up {*}[bus_bits phy_rx_data 511 0]] south [expr {$seam - $pin_gap}] [expr {$core_x0 + $pin_gap}]
-
-# West edge, below the queue macros: scan chains from the bottom, then test and reset, then the register port
-set west_pins {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    lappend west_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-lappend west_pins scan_en test_mode rst_n reg_clk reg_rst_n reg_req reg_we \
-    {*}[bus_bits reg_addr 7 0] {*}[bus_bits reg_wdata 31 0] reg_ack {*}[bus_bits reg_rdata 31 0]
-place_edge_pins $west_pins west [expr {$core_y0 + $pin_gap}] [expr {$queue_low_y - $pin_gap}]

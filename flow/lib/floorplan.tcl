@@ -48,6 +48,12 @@ puts $record [list instance_area_um2 [format %.1f $instance_area]]
 puts $record [list die_um [format {%.3f %.3f} $die_width $die_height]]
 puts $record [list core_um [format {%.3f %.3f %.3f %.3f} $core_x0 $core_y0 $core_x1 $core_y1]]
 puts $record [list utilization [format %.4f $utilization]]
+# and what the block's own script records (floorplan_record, a dict)
+if {[info exists floorplan_record]} {
+    dict for {key value} $floorplan_record {
+        puts $record [list $key $value]
+    }
+}
 close $record
 puts "floorplan: die [format {%.3f x %.3f} $die_width $die_height] um, utilization [format %.3f $utilization]"
 

@@ -17,7 +17,16 @@ foreach tie [list $kit_tie_high $kit_tie_low] {
 # Port buffers. Inputs under case analysis, clocks and unread scan inputs are left out here.
 buffer_ports -inputs -outputs -buffer_cell [lindex $kit_buffer 0]
 
+# The block's own placement of port cells, fixed while the placer runs (port_cells)
+set port_cells {}
+if {[file exists $::env(BLOCK_DIR)/port_place.tcl]} {
+    source $::env(BLOCK_DIR)/port_place.tcl
+}
+
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+foreach inst $port_cells {
+    $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 report_stage 3_1_global_place

@@ -181,7 +181,11 @@ foreach iterm [$scan_enable getITerms] {
         lappend enable_loads [list $iterm [$box xMin] [$box yMin]]
     }
 }
-[grow_enable_tree $enable_loads] connect $scan_enable
+set enable_root [grow_enable_tree $enable_loads]
+$enable_root connect $scan_enable
+# The root buffer stands at the pin, so that the port's own net is short
+set enable_pin [[$block findBTerm scan_en] getBBox]
+[$enable_root getInst] setLocation [$enable_pin xMin] [$enable_pin yMin]
 puts "scan: scan_en drives [llength $enable_loads] pins through $tree_count buffers"
 
 # scan flops by the port that clocks them
