@@ -35,6 +35,11 @@ signoff-7    d68ad94        routed, ECO  -        -        -         0          
 release-1    cd301d5        clean        +15.0    0        +4.2      0          0        6,336      ``release_1.rst``
                             clone, GDS
                             (PASS)
+rebuild-1.0  8d9fe28        global route +20.2    0        +10.0     0          not run  see record ``port_strip_1.rst``
+                            (estimates)
+strip-1      uncommitted    global route +17.6    0        +10.1     0          not run  see record ``port_strip_1.rst``
+strip-2      uncommitted    global route +0.2     0        +10.0     0          not run  see record ``port_strip_1.rst``
+strip-3      44a3ded        global route +1.8     0        +10.0     0          not run  see record ``port_strip_1.rst``
 ============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
 
 Timing in the cts-1 and route-1 rows is the flow's own (placement estimates,
@@ -45,7 +50,10 @@ Function runs (bench and mutants) are recorded in ``function_1.rst``,
 ``function_2.rst`` and ``function_3.rst`` (exact ``LOST_FLITS``, run
 function-3 on commit c48de61's RTL), and the Murphi models in ``model_1.rst``.
 The integrator's reading of the hand-off views is in ``integration_1.rst``
-(run integration-1, on the signoff-6 database).
+(run integration-1, on the signoff-6 database) and ``integration_2.rst`` (run
+integration-2, release 1.0's block taken apart port by port). The port strips
+of release 1.1 were judged at placement and global route in
+``port_strip_1.rst`` (runs rebuild-1.0 and strip-1 to strip-3).
 
 The layout pictures are ``clb_place.png`` and ``clb_place_small.png`` (placed)
 and ``clb_route.png`` and ``clb_route_small.png`` (routed, M6 and M7 only),

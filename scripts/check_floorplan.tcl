@@ -4,11 +4,6 @@
 source $::env(FLOW_LIB)/kit.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 set out $::env(BUILD_DIR)
-foreach override [split [expr {[info exists ::env(CHECK_OVERRIDES)] ? $::env(CHECK_OVERRIDES) : ""}]] {
-    lassign [split $override =] name value
-    set $name $value
-    puts "override $name = $value"
-}
 
 # targets
 set target_utilization 0.46
@@ -30,6 +25,13 @@ set target_port_sideways_um 4.0
 set flush_tolerance 0.048
 set failures 0
 set checks 0
+
+# Overrides come after the targets, so that they can replace a flow setting or a target
+foreach override [split [expr {[info exists ::env(CHECK_OVERRIDES)] ? $::env(CHECK_OVERRIDES) : ""}]] {
+    lassign [split $override =] name value
+    set $name $value
+    puts "override $name = $value"
+}
 
 # Passes are printed only with CHECK_VERBOSE set
 proc verdict {name ok detail} {

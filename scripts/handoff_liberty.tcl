@@ -69,17 +69,36 @@ if {$parasitics eq "extracted"} {
 # without them for finished.
 write_timing_model -library_name clb_$corner -cell_name clb $liberty.partial
 
+# model constraints
+set resolved $handoff/clb_func_$corner.resolved.sdc
+write_sdc -no_timestamp $resolved
+set file [open $resolved]
+set lines [split [read $file] \n]
+close $file
+file delete $resolved
+
 # The model has no pin inside the block, so each port delay counts from the clock pin instead of
 # the reference register, with that register's early or late arrival at this corner added, as
-# OpenSTA takes it for -min and -max delays.
+# OpenSTA takes it for -min and -max delays. The register is the one that the constraints
+# name, read from their resolved form: at_mean_arrival, asked again now that the SPEF is read,
+# can name another register than the one it gave while the constraints were read (release 1.0:
+# a register 1.5 ps earlier at FF, which made the model's hold at the PHY outputs that much
+# better than the block's).
+set reference_pins {}
+foreach line $lines {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\w+)\}\] .*-reference_pin \[get_pins \{([^\}]*)\}\]} \
+             $line -> kind clock pin]} {
+        if {![dict exists $reference_pins $clock] || $pin ni [dict get $reference_pins $clock]} {
+            dict lappend reference_pins $clock $pin
+        }
+    }
+}
 set references {}
 foreach clock {clk reg_clk} {
-    set words [at_mean_arrival $clock]
-    set index [lsearch -exact $words -reference_pin]
-    if {$index < 0} {
-        error "at_mean_arrival $clock gave no reference register ($words)"
+    if {![dict exists $reference_pins $clock] || [llength [dict get $reference_pins $clock]] != 1} {
+        error "$resolved: the port delays of $clock count from [expr {[dict exists $reference_pins $clock] ? [dict get $reference_pins $clock] : "no register"}], not from one reference register"
     }
-    set pin [lindex $words [expr {$index + 1}]]
+    set pin [get_pins [lindex [dict get $reference_pins $clock] 0]]
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     foreach time [list $early $late] {
@@ -89,14 +108,6 @@ foreach clock {clk reg_clk} {
     }
     dict set references $clock [dict create pin [get_full_name $pin] min $early max $late]
 }
-
-# model constraints
-set resolved $handoff/clb_func_$corner.resolved.sdc
-write_sdc -no_timestamp $resolved
-set file [open $resolved]
-set lines [split [read $file] \n]
-close $file
-file delete $resolved
 
 set sram_cells [lmap master $macro_masters {string cat $master / $master}]
 set shifted 0

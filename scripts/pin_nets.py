@@ -11,10 +11,12 @@ is the total of the *D_NET line: the SPEF carries the wire's ground and coupling
 and the pins' capacitance stays in Liberty. The report gives every pin net, largest first,
 and two figures in make measure's format: the largest, and the count over the limit.
 
-The limit, 5.0 fF, comes from release 1.0's hand-off model. In the earlier build of that
-release (run signoff-6) every port whose pin net carried less than 5 fF stayed inside the
-integrator check's 10 ps band, the worst at 7.9 ps, and the smallest pin net outside the band
-carried 9.7 fF; 5 fF keeps about half of that as margin.
+The limit, 5.0 fF, comes from release 1.0's block and hand-off model (run integration-2): with
+the model's constraints counting from the block's own reference register, every port whose pin
+net carried less than 25 fF stayed inside the integrator check's 10 ps band at FF, and the four
+outside it carried 25.8 to 36.3 fF. The ports under 5 fF include those with the largest
+deviation from the model's other approximations (9.5 ps at under 2 fF), so the limit keeps the
+pin net's own share small there, a fifth of the smallest pin net that left the band.
 
 Any line that the parser does not understand, a SPEF without ports, or a port without a pin
 net stops the script with an error: nothing is counted as zero.

@@ -184,14 +184,29 @@ foreach clock {clk reg_clk} {
         [lindex $times 0] [lindex $times end] [llength $times]]
 }
 
-# Reference of the port budgets in the constraints: the register nearest the mean arrival of
-# all registers of the clock
-foreach clock {clk reg_clk} {
-    set words [at_mean_arrival $clock]
-    set reference [lindex $words [expr {[lsearch -exact $words -reference_pin] + 1}]]
-    if {$reference eq ""} {
-        error "at_mean_arrival $clock gave no reference register ($words)"
+# Reference of the port budgets: the register that the constraints name, as their resolved
+# form gives it. at_mean_arrival chose it nearest the mean when the constraints were read; asked
+# again now that the SPEF is read, it can name another register.
+set resolved $handoff/port_clock_$corner.resolved.sdc
+write_sdc -no_timestamp $resolved
+set file [open $resolved]
+set resolved_lines [split [read $file] \n]
+close $file
+file delete $resolved
+set reference_pins {}
+foreach line $resolved_lines {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\w+)\}\] .*-reference_pin \[get_pins \{([^\}]*)\}\]} \
+             $line -> kind clock pin]} {
+        if {![dict exists $reference_pins $clock] || $pin ni [dict get $reference_pins $clock]} {
+            dict lappend reference_pins $clock $pin
+        }
     }
+}
+foreach clock {clk reg_clk} {
+    if {![dict exists $reference_pins $clock] || [llength [dict get $reference_pins $clock]] != 1} {
+        error "the port delays of $clock count from [expr {[dict exists $reference_pins $clock] ? [dict get $reference_pins $clock] : "no register"}], not from one reference register"
+    }
+    set reference [get_pins [lindex [dict get $reference_pins $clock] 0]]
     dict set summary $clock reference [get_full_name $reference]
     dict set summary $clock reference_arrival [expr {[midway $reference] - [dict get $pin_arrival $clock]}]
     dict set summary $clock all_mean [expr {[mean_clock_arrival $clock] - [dict get $pin_arrival $clock]}]
@@ -284,8 +299,8 @@ foreach clock {clk reg_clk} {
         [dict get $found all_mean] [dict get $found reference_arrival]]
 }
 puts $file ""
-puts $file "all_mean is the mean over every register of the clock and reference the register nearest it,"
-puts $file "from which the constraints count the port budgets."
+puts $file "all_mean is the mean over every register of the clock and reference the arrival at the register"
+puts $file "from which the constraints count the port budgets, chosen nearest the mean as they were read."
 foreach clock {clk reg_clk} {
     set found [dict get $summary $clock]
     puts $file "  $clock: reference [dict get $found reference], clock pin [dict get $clock_ports $clock]\
