@@ -145,9 +145,10 @@ S1   Hold at FF between a macro's outputs and a register   medium   none needed 
      a few microns instead of tens.
 S2   The clock tree reaches the strips at the far corners  high     tree balance routes each edit of the root chains  ``make measure`` and
      of the die late, and early trees sit in the middle:            before it estimates it (``clock_balance.tcl``);   ``measure-check`` (skew over
-     at global route (run strip-2) skew over the flops              the strips' registers stay on their own leaves    flops and SRAM clock pins, SS
-     read 84.8 ps against 80, from a balance that took                                                                and FF) on the release run;
-     new delay buffers without wires                                                                                  ``runs/port_strip_1.rst``
+     at global route (run strip-2) skew over the flops              the Vt swap stage after the ECO round moves the   flops and SRAM clock pins, SS
+     read 84.8 ps against 80, from a balance that took              earliest clock leaves, and the drivers above      and FF) on the release run;
+     new delay buffers without wires; routed (release-2,            them, to a slower flavour of the same footprint   ``runs/port_strip_1.rst``,
+     part 1) 83.6 ps, and 91.3 ps with the SRAM pins                                                                  ``runs/release_2.rst``
 S3   Power rails and taps in the strip: the strips are     medium   the strip rows are ordinary rows with taps at the sign-off ``placement`` (taps),
      full rows at the core edge, and the port slots could           flow's distance; the slot search skips taps and   ``grid`` and ``ir``;
      cover a tap or leave a row without one                         end caps, and legalization keeps them             ``make check-floorplan``
@@ -164,4 +165,9 @@ S6   A port that enters logic without a register (credit  medium   its port buff
 S7   The macros moved down in front of the west pins,      medium   the west queue column stands 14 um off the west   ``make check-floorplan``
      which stay where release 1.0 put them                          edge; sign-off's ``frozen`` check holds the pins  (macro edges), sign-off
                                                                     and outline to release 1.0's floorplan            ``frozen``
+S8   Where the pins are densest (the control span next to  medium   open: the strip's depth follows the half-edge     ``make measure-check``
+     the seam, 0.14 um pitch, 7 port registers a micron)            average; the floorplan check holds the port       (pin-net figure) on the
+     each legalization pushes port cells out of the full            registers at placement but neither the port       release run; ``runs/
+     rows: one port buffer ended 13 um from its pin, and            buffers nor any stage after placement             release_2.rst``
+     its pin net at 5.155 fF, over the 5 fF limit
 ==== ===================================================== ======== ================================================= ===============================

@@ -40,6 +40,11 @@ rebuild-1.0  8d9fe28        global route +20.2    0        +10.0     0          
 strip-1      uncommitted    global route +17.6    0        +10.1     0          not run  see record ``port_strip_1.rst``
 strip-2      uncommitted    global route +0.2     0        +10.0     0          not run  see record ``port_strip_1.rst``
 strip-3      44a3ded        global route +1.8     0        +10.0     0          not run  see record ``port_strip_1.rst``
+release-2    31b3746        clean        +21.9    0        +8.2      0          0        6,369      ``release_2.rst``
+                            clone, GDS
+                            (PASS; own
+                            pin-net
+                            check MISS)
 ============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
 
 Timing in the cts-1 and route-1 rows is the flow's own (placement estimates,
@@ -57,6 +62,6 @@ of release 1.1 were judged at placement and global route in
 
 The layout pictures are ``clb_place.png`` and ``clb_place_small.png`` (placed)
 and ``clb_route.png`` and ``clb_route_small.png`` (routed, M6 and M7 only),
-made by ``scripts/layout_picture.py`` from the database's DEF, and
-``clb_floorplan.png`` (macros labelled, cells by half, no wires), made by
-``make floorplan-picture``.
+made by ``scripts/layout_picture.py`` from the database's DEF of a release
+1.0 build, and ``clb_floorplan.png`` (macros labelled, cells by half, no
+wires), made by ``make floorplan-picture`` from run release-2's final DEF.

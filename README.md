@@ -10,74 +10,105 @@ SRAM macros (replay buffer, transmit staging and receive queues).
 
 ![floorplan](runs/clb_floorplan.png)
 
-The routed block of release 1.0: receive half west, transmit half east, the
-four replay macros on the south edge of the transmit half with the DAT staging
-macros above them, and the ten receive queues in two rows in the north-west.
-The PHY is on the south edge and the mesh on the north edge. Drawn by `make
-floorplan-picture`; `runs/clb_route.png` shows the upper routing layers.
+The routed block of release 1.1: receive half west, transmit half east, the
+four replay macros in the transmit half with the DAT staging macros beside
+them, and the ten receive queues in two rows in the north-west. Along the
+north and south edges the macros stand back from the pins by the port strips,
+the bands of rows in which every port register sits beside its pin. The PHY is
+on the south edge and the mesh on the north edge. Drawn by `make
+floorplan-picture`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tag `v1.0`. Its block was built by `make signoff
-NUM_THREADS=8` in a fresh clone with an empty build folder (run `release-1`,
-`runs/release_1.rst`). The clone started at commit 3eb1cb6 and was moved
-forward twice while it ran, to e83c714 (ECO round) and cd301d5 (Vt swap
-stage), each time rerunning the stages whose inputs had changed. The figures
-below come from that build at commit cd301d5. `v1.0` adds only these records,
-the regenerated reports and `runs/signoff.csv`, no design or flow file.
+Releases are named by commit; the repository carries no tags.
 
-**Sign-off: SIGNOFF PASS**, 27 checks in both modes at SS, TT and FF. The
-project's own checks pass apart from one: the hand-off timing model misses the
-block's own hold slack at FF on 22 ports by more than the check's tolerance
-(`signoff/pending`, integration notes). Every figure with its limit is in the
-sign-off report, `doc/signoff_report.rst`, generated from the run's reports.
+| release | commit | run | what changed |
+|---|---|---|---|
+| 1.0 | 8d9fe28 (block built at cd301d5) | `release-1`, `runs/release_1.rst` | first release: SIGNOFF PASS; the integrator check missed at FF on 22 ports |
+| 1.1 | the commit that adds run release-2's `runs/signoff.csv` | `release-2`, `runs/release_2.rst` | port strips on the north and south edges (no RTL change, same outline and pins, held by sign-off's `frozen` check against 1.0's floorplan); the hand-off model's constraints count from the block's own reference register; clock leaves balanced by Vt in the swap stage; pin-net figure in `make measure` |
 
-| target | limit | result, run `release-1` at cd301d5 | from |
+Earlier versions of this file said that release 1.0 was tag `v1.0`. Tags do
+not come through a landing, so that tag is not in this repository; 1.0 is
+commit 8d9fe28.
+
+The design counts as signed off only when `signoff run` gives SIGNOFF PASS
+and every one of the project's own checks passes.
+
+## Release 1.1
+
+Release 1.1 is built by `make signoff NUM_THREADS=8` in a fresh clone with an
+empty build folder (run `release-2`, `runs/release_2.rst`). The clone started
+at commit 44a3ded and was moved forward twice while it ran: to 109029e during
+detailed routing (hand-off and check scripts only, which no stage had read
+yet), and to 31b3746 after the first block missed skew in `measure-check`,
+which reran the Vt swap stage and everything after it. The figures below come
+from that build at commit 31b3746.
+
+**Sign-off: SIGNOFF PASS**, 28 checks in both modes at SS, TT and FF, with
+`frozen` holding the outline and every pin to release 1.0's floorplan.
+**Not signed off:** one of the project's own checks misses. `make
+measure-check` finds one port's pin net at 5.155 fF against the project's own
+limit of 5 fF (`chi_txreq_flit[21]`, `signoff/pending`), so `make signoff`
+ends with status 2. Every other own check passes, including the integrator
+check at SS and FF, and each `-fails` run fails on its bad input. Every figure
+with its limit is in the sign-off report, `doc/signoff_report.rst`, generated
+from the run's reports.
+
+| target | limit | result, run `release-2` | from |
 |---|---|---|---|
 | throughput, frames per cycle each way | 1.0 | 1.0 tx, 1.0 rx | sign-off `bench`, run `test=workload` |
 | latency CHI input register to PHY | at most 6 cycles | 5 | sign-off `bench`, run `test=latency` |
 | latency PHY to CHI output | at most 7 cycles | 6 | sign-off `bench`, run `test=latency` |
-| setup and hold, func and shift, SS and FF, extracted | slack not negative | setup +15.0 ps, hold +4.2 ps, 39 of 39 items | sign-off `slack` |
-| insertion delay at SS (FF) | at most 350 ps | 299.7 ps (211.2 ps) over the flops; 313.1 ps (216.2 ps) with the SRAM clock pins (estimate) | `make measure` |
-| skew at SS (FF) | at most 80 ps | 61.5 ps (51.6 ps) over the flops; 75.0 ps (56.6 ps) with the SRAM clock pins (estimate) | `make measure` |
-| hold buffers | under 10% of cell area | 6.65% | `make measure` |
-| SLVT share | at most 35% of cells | 8.07% | `make measure` |
-| idle power over full load, standard cells | at most 15% | 10.1% (2.80 over 27.74 mW at TT) | `make power-ratio` |
-| outline and utilization | 2:1, 46% at the floorplan | frozen core 249.48 x 123.66 um, die 31,661 um2; 45.7% at the floorplan, 51.6% routed | `make check-floorplan`, `make measure` |
-| cells | at most 58,000 | 28,520 synthesized, 38,665 routed | sign-off `size`, `make measure` |
+| setup and hold, func and shift, SS and FF, extracted | slack not negative | setup +21.9 ps, hold +8.2 ps, 39 of 39 items | sign-off `slack` |
+| insertion delay at SS (FF) | at most 350 ps | 311.7 ps (229.6 ps) over the flops; 319.5 ps (231.2 ps) with the SRAM clock pins (estimate) | `make measure` |
+| skew at SS (FF) | at most 80 ps | 66.1 ps (69.7 ps) over the flops; 73.9 ps (71.3 ps) with the SRAM clock pins (estimate) | `make measure` |
+| hold buffers | under 10% of cell area | 7.15% | `make measure` |
+| SLVT share | at most 35% of cells | 7.76% | `make measure` |
+| idle power over full load, standard cells | at most 15% | 9.4% (2.54 over 27.06 mW at TT) | `make power-ratio` |
+| outline and utilization | 2:1, 46% at the floorplan | core 249.48 x 123.66 um and every pin as in release 1.0 (sign-off `frozen`), die 31,661 um2; 45.7% at the floorplan, 51.8% routed | `make check-floorplan`, `make measure` |
+| cells | at most 58,000 | 28,520 synthesized, 39,102 routed | sign-off `size`, `make measure` |
 | routing, DRC, LVS, equivalence, gate-level bench | pass | pass | sign-off |
-| static IR drop | at most 3% per rail | 2.03% VDD, 2.35% VSS (estimate, SRAM power) | sign-off `ir` |
-| clock slew at TT, port registers off the mean arrival | at most 60 ps, at most 50 ps | 31.2 ps, 28.2 ps | sign-off `clocks` |
-| signal slew at SS | at most 0.32 ns | 0.302 ns | sign-off `electrical` |
-| power, workload run at TT | reported | 128.2 mW, of it 111.9 mW SRAM (estimate: Liberty figure plus `power.macro_mw`) | sign-off `power` |
+| static IR drop | at most 3% per rail | 2.03% VDD, 2.79% VSS (estimate, SRAM power) | sign-off `ir` |
+| clock slew at TT, port registers off the mean arrival | at most 60 ps, at most 50 ps | 28.1 ps, 29.4 ps | sign-off `clocks` |
+| signal slew at SS | at most 0.32 ns | 0.282 ns | sign-off `electrical` |
+| power, workload run at TT | reported | 127.9 mW, of it 112.1 mW SRAM (estimate: Liberty figure plus `power.macro_mw`) | sign-off `power` |
+| pin nets of the ports, wire capacitance at SS | at most 5 fF (own limit, from release 1.0) | 5.155 fF on `chi_txreq_flit[21]`, 1 port over (1.0: 36.3 fF, 235 over) | `make measure` |
+| hand-off model against the block, per port | within 10 ps of the band | SS and FF pass, 0 of 2,367 ports outside; at FF the largest deviation before the tolerance is 8.1 ps (1.0: 22 ports outside at FF) | `make integrator-check` |
 
 ## State
 
-Closed: the block signs off, and every target of the specification is met
-with the SRAM clock pins counted. The clock cells are SLVT, the four clock
-trees are balanced by buffer count and root Vt, and the SRAM clock feed is
-built in the clock stage (`runs/clock_3.rst`). `LOST_FLITS` follows exactly
-from the flits seen at the ports, and the bench checks it exactly after every
-link failure. The bench passes all 12 runs on the RTL and on both netlists,
-coverage is 677 of 677 lines and 345 of 346 branches, and the mutant runs
-catch 30 of 30 and 20 of 20 in the default draw and 27 of 30 and 19 of 20 in
-the `--seed 2` draw. The four survivors of the second draw are listed with
-their reasons in the verification plan (run function-3).
-
 Open:
 
-* The hand-off timing model at FF differs from the block on 22 ports with
-  long pin nets (`signoff/pending`). They have 41 ps or more of hold slack in
-  the block, and the integration notes say to time them flat.
-* The ECO round still reroutes the whole block on its guides. An incremental
-  round routed clean once but stopped with DRT-1231 on the final block
-  (`runs/clock_3.rst`). Its hold repair left an RVT hold buffer on a setup
-  path, which the Vt swap stage after it now mends.
-* Thin margins: hold +4.2 ps, signal slew 0.302 ns against 0.32, skew with
-  the SRAM pins 75.0 ps against 80 (estimate).
+* One port's pin net, `chi_txreq_flit[21]`, carries 5.155 fF, over the
+  project's 5 fF limit. Its port buffer was placed beside its pin, but the
+  strip rows of the control span next to the seam are full (7 port registers
+  a micron against the 5 a micron that set the strip's depth), and each
+  legalization after a repair pushed it further out, 13 um from its pin after
+  the ECO round (`runs/release_2.rst`). The integrator check passes on this
+  block. The fix, a strip depth taken from the densest span and port cells
+  held in place after placement, needs the flow run again from the floorplan.
+* The ECO round still reroutes the whole block on its guides; an incremental
+  round stopped with DRT-1231 on release 1.0's block (`runs/clock_3.rst`).
+* The hand-off tables of the integration notes count from the reference
+  register that the constraints name, which lies 13.3 ps before the mean
+  arrival at SS in this build; against it the CHI inputs' hold at FF is as
+  low as -10.4 ps, so the router's registers must be clocked at least that
+  much after the reference. Sign-off's own port hold passes with 8.2 ps.
+* Thin margins: hold +8.2 ps, IR drop 2.79% on VSS against 3%, skew with the
+  SRAM pins 73.9 ps against 80 (estimate), and the model's approximations
+  reach 8.1 ps of the integrator check's 10 ps band.
 * SRAM figures (clock arrival at the macros, power, IR drop) rest on
   typical-only views and the specification's power estimates. Sign-off adds
-  `power.macro_mw` to the Liberty figure of each macro (`runs/release_1.rst`).
+  `power.macro_mw` to the Liberty figure of each macro.
+* DRC ran on the windows that sign-off samples; 52,808 markers in 16 rules
+  that stock blocks break too were not judged. The integrator check was not
+  run in the shift mode.
+
+The function work is unchanged since release 1.0: the bench passes all 12
+runs on the RTL and on both netlists, coverage is 677 of 677 lines and 345 of
+346 branches, and the mutant runs catch 30 of 30 and 20 of 20 in the default
+draw (run function-3; sign-off's `bench`, `gatesim`, `coverage` and `mutants`
+passed again in run release-2).
 
 ## Use
 
@@ -87,15 +118,16 @@ Open:
 | `make model` | both Murphi models (needs `rumur`; a few minutes) |
 | `make place` | synthesis, floorplan, power grid, placement, scan swap and stitching |
 | `make early` | `signoff --early` on the placed database |
-| `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make check-floorplan` | floorplan, port strip and scan targets on the placed database |
 | `make route`, `make finish` | clock tree, routing, ECO round, fill, GDS |
 | `make handoff` | netlist, SPEF, LEF abstract, timing models and SDCs of the final block |
-| `make measure`, `make measure-check` | insertion delay, skew, hold-buffer share, SLVT share, utilization |
+| `make measure`, `make measure-check` | insertion delay, skew, hold-buffer share, SLVT share, utilization, pin-net wire capacitance |
 | `make scan-sim`, `make reset-x`, `make power-ratio` | scan shift through every chain, four-state reset simulation, idle-to-full power |
 | `make signoff` | the whole sign-off on a rebuilt design, then the checks above with their failing inputs, then the hand-off views |
 | `make integrator-check`, `make port-clock` | the hand-off views timed in a fresh session, port clock arrival per corner |
 | `make signoff-report REPORT_RUN=NAME`, `make integration-table INTEGRATION_RUN=NAME` | the sign-off report and the port clock tables of the integration notes, from a run's reports |
 | `make floorplan-picture` | the floorplan picture above |
+| `make reference-floorplan` | release 1.0's floorplan database, built from its commit, which sign-off's `frozen` check compares against |
 | `.ci/run` | what CI runs |
 
 The project's own checks cover only what `signoff` does not measure, and each
