@@ -120,7 +120,18 @@ The own checks, each ``-fails`` run failing on its bad input as it should:
 pin-net figure (part 1 above), and wrote the hand-off views after it. The
 row is in ``signoff/pending``. The release check then ran in the same clone
 at the release commit, which adds only records, regenerated reports and this
-run's ``runs/signoff.csv``: RELEASE_CHECK
+run's ``runs/signoff.csv``. That commit, 13c3415, is release 1.1. The check
+took 10 min 19 s and exited with status 0:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 112 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS clb: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The sign-off report, ``doc/signoff_report.rst``, and the port clock tables of
+the integration notes were generated from part 2's reports before that
+commit.
 
 Before and after
 ----------------

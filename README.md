@@ -25,7 +25,7 @@ Releases are named by commit; the repository carries no tags.
 | release | commit | run | what changed |
 |---|---|---|---|
 | 1.0 | 8d9fe28 (block built at cd301d5) | `release-1`, `runs/release_1.rst` | first release: SIGNOFF PASS; the integrator check missed at FF on 22 ports |
-| 1.1 | the commit that adds run release-2's `runs/signoff.csv` | `release-2`, `runs/release_2.rst` | port strips on the north and south edges (no RTL change, same outline and pins, held by sign-off's `frozen` check against 1.0's floorplan); the hand-off model's constraints count from the block's own reference register; clock leaves balanced by Vt in the swap stage; pin-net figure in `make measure` |
+| 1.1 | 13c3415 (block built at 31b3746) | `release-2`, `runs/release_2.rst` | port strips on the north and south edges (no RTL change, same outline and pins, held by sign-off's `frozen` check against 1.0's floorplan); the hand-off model's constraints count from the block's own reference register; clock leaves balanced by Vt in the swap stage; pin-net figure in `make measure` |
 
 Earlier versions of this file said that release 1.0 was tag `v1.0`. Tags do
 not come through a landing, so that tag is not in this repository; 1.0 is
@@ -42,7 +42,10 @@ at commit 44a3ded and was moved forward twice while it ran: to 109029e during
 detailed routing (hand-off and check scripts only, which no stage had read
 yet), and to 31b3746 after the first block missed skew in `measure-check`,
 which reran the Vt swap stage and everything after it. The figures below come
-from that build at commit 31b3746.
+from that build at commit 31b3746. `signoff run signoff/clb.toml --release`
+then ran in the same clone at 13c3415, which adds only the records, the
+regenerated reports and the run's `runs/signoff.csv`: SIGNOFF PASS, 29 checks,
+with `record` comparing the figures against that file.
 
 **Sign-off: SIGNOFF PASS**, 28 checks in both modes at SS, TT and FF, with
 `frozen` holding the outline and every pin to release 1.0's floorplan.
