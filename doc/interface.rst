@@ -130,7 +130,8 @@ address name             access reset        fields
 0x04    FAIL_CAUSE       ro     0x00000000   [2:0] first fatal event (codes in the
                                              specification's link states)
 0x08    CRC_ERRORS       rc     0            [15:0] frames dropped for a bad CRC or kind
-0x09    SEQ_ERRORS       rc     0            [15:0] frames dropped for a sequence gap
+0x09    SEQ_ERRORS       rc     0            [15:0] frames dropped for a sequence gap,
+                                             counted as below
 0x0A    REPLAYS          rc     0            [15:0] replays started
 0x0B    TIMEOUTS         rc     0            [15:0] replay timer expiries
 0x0C    LOST_FLITS       rc     0            [15:0] flits dropped or discarded
@@ -140,6 +141,13 @@ Counters saturate at 0xFFFF, and a write of any value to one clears it
 ("rc"). A CREDIT_LIMIT field written as 0 is stored as 1, and one above 128 as
 128. A REPLAY_TIMEOUT below 64 is stored as 64, and a FAIL_LIMIT of 0 as 1.
 Reads return the stored values.
+
+``SEQ_ERRORS`` counts a frame dropped for a sequence gap only when no nak is
+outstanding, that is when the gap opens an error episode (Inula-CLB
+specification, receive rules). A frame lost on the PHY therefore adds exactly
+one, however many frames arrive behind it before its replay, and the gap
+frames behind a bad CRC add nothing to it. This applies from release 1.2.
+Releases 1.0 and 1.1 count every frame dropped for a gap.
 
 ``LOST_FLITS`` counts every flit that the bridge takes and never delivers. A
 flit sent by the mesh without a credit, or in FAILED against an earlier

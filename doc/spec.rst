@@ -220,8 +220,13 @@ INIT or RUN, apart from the window after DOWN (see Link states). In order:
    outstanding nak is cleared.
 4. Such a frame with another sequence number is a duplicate if
    (``expected_seq`` - 1 - seq) mod 512 is below 256, and is then dropped with
-   a fresh ack owed. Otherwise there is a gap. The frame is dropped, counted in
-   ``SEQ_ERRORS``, an ack is owed, and a nak is sent if none is outstanding.
+   a fresh ack owed. Otherwise there is a gap. The frame is dropped and an ack
+   is owed. If no nak is outstanding, the gap opens an error episode, so the
+   frame is counted in ``SEQ_ERRORS`` and a nak is sent. A gap frame inside an
+   episode that a bad CRC or an earlier gap opened is not counted. This
+   applies from release 1.2. Releases 1.0 and 1.1 count every frame dropped
+   for a gap, so one lost frame counts once for each frame that arrives
+   before its replay.
 5. An INIT frame once the partner's advertisement is complete is a duplicate
    if ``expected_seq`` is 5 (no sequenced frame accepted yet) and its sequence
    number is 4 or less. It is dropped with a fresh ack owed. Any other INIT

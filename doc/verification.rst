@@ -9,6 +9,15 @@ every run is chosen with ``+test=NAME``. A run ends with ``BENCH PASS`` as its
 last line, or with ``BENCH FAIL`` and the cycle and reason of the first
 failed check.
 
+This document describes the bench of release 1.2. Release 1.2 is release 1.1
+with ECO 1, in which ``SEQ_ERRORS`` counts a gap frame only when it opens an
+error episode. The ECO's RTL, reference model and bench changes stand in
+``eco/seq_errors.patch``, and make applies them to a copy of the files below
+(``build/eco1/src``), so that ``tb/`` and ``model/`` remain those of release
+1.1. Sign-off runs the patched copy under ``signoff/clb_eco1.toml`` and the
+files as they stand under ``signoff/clb.toml``. Where this document describes
+the episode cases and the new counting rule, it describes the patched copy.
+
 Testbench
 ---------
 
@@ -118,7 +127,10 @@ A shadow copy of the receive rules follows the frames delivered to the
 bridge from the moment it enters INIT, and the runs compare ``CRC_ERRORS`` and
 ``SEQ_ERRORS`` against it exactly. Wherever they do, the bridge must also
 have sent no more naks than the shadow counted error episodes, and the nak
-check of the table above applies. The shadow
+check of the table above applies. The shadow counts a gap frame in
+``SEQ_ERRORS`` only when it opens an error episode, as release 1.2 does, and
+also keeps the number of every frame dropped for a gap, so that a run can
+show that gap frames followed an error. The shadow
 does not model the window after DOWN, in which the bridge ignores every
 received frame for ``REPLAY_TIMEOUT`` cycles. Link-up can therefore cost the bridge an INIT replay, and a sequence
 gap when the window ends in the middle of the partner's INIT replay. Every
@@ -152,7 +164,9 @@ Runs
 ----
 
 The runs and their plusargs are those of the ``bench`` entry in
-``design.json``. ``+period_ns`` is added by the sign-off command.
+``design.json``. ``+period_ns`` is added by the sign-off command. Sign-off
+allows twelve runs, so the errors run goes on with the episode cases of
+``+test=episodes``, which can also be run alone.
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +189,14 @@ The runs and their plusargs are those of the ``bench`` entry in
      - latency
    * - errors
      - ``+test=errors +seed=3``
-     - Traffic both ways with junk on ``phy_rx_data`` between frames. A bad CRC each way, a sequence gap, the bridge's nak lost, the partner's nak lost, and a nak during a replay (the first nak held back 80 cycles).
+     - Traffic both ways with junk on ``phy_rx_data`` between frames. A bad CRC each way, a sequence gap, the bridge's nak lost, the partner's nak lost, and a nak during a replay (the first nak held back 80 cycles). Then the episode cases below on the same link.
      - ``CRC_ERRORS`` and ``SEQ_ERRORS`` against the shadow, ``REPLAYS`` and ``TIMEOUTS`` exact after each case (a nak and then a second nak during its replay count 2). Over 600 frames, so the sequence number wraps.
      - link errors
+   * - episodes
+     - part of ``+test=errors +seed=3``
+     - At PHY latencies of 2, 3, 4 and 5 cycles, in traffic both ways, one frame lost, one frame with a bad CRC, and three frames lost in a row. A loss with traffic from the partner only. Two episodes back to back. A lost frame whose first replay is lost too. A lost frame whose nak is lost, with ``SEQ_ERRORS`` cleared inside the episode, then again with ``reg_rst_n`` inside it, and again with ``rst_n``. Last, a ``SEQ_ERRORS`` clear with the loss moved cycle by cycle from 20 cycles before the request rises to 19 after.
+     - Every error opens one episode, gap frames follow it, and the bridge sends exactly one nak for it. ``SEQ_ERRORS`` adds exactly 1 for each loss or burst and 0 for the bad CRC, which adds 1 to ``CRC_ERRORS``. The two episodes add 2. The lost replay adds nothing and sends no second nak, and one partner timeout ends the episode. With the nak lost, the episode is still open after the clear and after ``reg_rst_n``, and its later gap frames add nothing, so ``SEQ_ERRORS`` reads 0 after the clear and 1 in the first ``reg_clk`` cycle after the reset and at the end. A read raised in the first cycle after ``rst_n`` gives 0, and a loss after the next link-up adds 1. In the sweep, a gap driven 8 cycles or more before the request ends at 0, one after the acknowledge at 1, none above 1, and every gap counted comes later than every gap cleared, with no cycle between them.
+     - receive rule 4 from release 1.2, counter clear and resets in an episode
    * - replay
      - ``+test=replay +seed=4``
      - The partner freezes its ack for 650 cycles. Then it freezes its ack again, takes about 120 frames (up to M) and loses the rest, and sends its ack of M once our timeout replay has resent 20 frames. Then the partner falls silent for 90 cycles, with our ``REPLAY_TIMEOUT`` at 64, while new frames are still being picked. Then 1500 cycles of 1% corruption and 1% loss each way.
@@ -259,6 +278,14 @@ mutants, all modules, ``--seed 2``      27 of 30      26 of 30
 mutants, control logic, ``--seed 2``    19 of 20      14 of 20
 ======================================= ============= =====================
 
+The release 1.2 RTL, with the episode cases in the errors run, gave these
+first-draw figures in a ``signoff --only lock,design,bench,mutants,coverage``
+run on the patched files: 677 of 677 lines, 345 of 346 branches,
+30 of 30 mutants over all modules and 20 of 20 in control logic, with one of
+each group proved equivalent. With ``--seed 2`` it gave 27 of 30 and 19 of
+20, and the survivors are the four in the table below. The ``gatesim``
+check has not been run on release 1.2 netlists.
+
 In the first draw one mutant of each group was proved equivalent and
 replaced, and in the second draw one of all modules. The branch left
 uncovered is the ``test_mode`` arm of ``clb_reset_sync``, which a test could
@@ -338,6 +365,8 @@ Where the documents leave a choice, the testbench takes the reading below.
 * The window after DOWN is timed from our first INIT frame on
   ``phy_tx_data``, which leaves a few cycles after the link enters INIT, and
   is expected to last until 16 cycles short of ``REPLAY_TIMEOUT`` from there.
+* A nak counts as outstanding for receive rule 4 from the error that owes it,
+  whether or not it has left yet, until the next accept.
 * Receive rule 3 clears an outstanding nak on an accept. We read it, as the
   link model does, as ending the error episode, so a nak that has not left
   by then is not sent at all. A nak sent later would name a frame accepted
@@ -356,14 +385,18 @@ What is not checked
 -------------------
 
 * Saturation of ``CRC_ERRORS``, ``SEQ_ERRORS``, ``REPLAYS`` and ``TIMEOUTS``,
-  which needs 65,535 link errors. ``LOST_FLITS`` is driven into saturation.
+  which needs 65,535 link errors. For ``SEQ_ERRORS`` these must be 65,535
+  separate episodes, each ended by a replay. ``LOST_FLITS`` is driven into
+  saturation.
 * A nak and a replay timeout in the same cycle, which cannot be placed from
   the ports.
 * ``STATUS`` bit 3 (replay running) while it is set.
 * That a register write with a counter event in the same cycle wins, beyond
   bounds: the cycle of the write is not visible at the ports, so the run
   checks only that the count after the clear lies between the events after
-  the acknowledge and those after the request.
+  the acknowledge and those after the request. For ``SEQ_ERRORS`` the
+  episode sweep shows that one of its loss points meets the clear, but not
+  on which side of the boundary that point lies.
 * A ``CREDIT_LIMIT`` written in INIT or RUN being used at the next INIT,
   because only ``rst_n`` leads to a next INIT and it restores the reset value.
 * The exact edge on which the window after DOWN ends, and a

@@ -64,11 +64,12 @@ measure-check: $(MEASURE_REPORTS)
 # Each script fed a bad input, in a folder of its own. Passes only when every one fails or
 # reports the miss.
 MEASURE_FAILS_DIR = $(MEASURE_DIR)/fails
+MEASURE_UNROUTED_DB ?= $(BUILD)/3_3_place.odb
 measure-fails: $(MEASURE_DIR)/settings.stamp $(FINAL_SPEF:%=$(HANDOFF_DIR)/clb_ss.spef)
 	@rm -rf $(MEASURE_FAILS_DIR)
 	@mkdir -p $(MEASURE_FAILS_DIR)
 	@echo "extraction of the placed database"
-	@if CORNER=ss MEASURE_DB=$(BUILD)/3_3_place.odb SPEF=$(MEASURE_FAILS_DIR)/placed.spef \
+	@if CORNER=ss MEASURE_DB=$(MEASURE_UNROUTED_DB) SPEF=$(MEASURE_FAILS_DIR)/placed.spef \
 	    $(PHYSICAL_RUN) scripts/handoff_spef.tcl > $(MEASURE_FAILS_DIR)/placed_spef.log 2>&1; then \
 	    echo "handoff_spef.tcl extracted an unrouted database"; exit 1; fi
 	@grep "is not routed" $(MEASURE_FAILS_DIR)/placed_spef.log

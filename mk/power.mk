@@ -5,6 +5,7 @@ POWER_STAGE   ?= $(if $(wildcard $(BUILD)/6_final.odb),6_final,3_3_place)
 POWER_CORNER  ?= TT
 POWER_THREADS ?= 2
 POWER_LIMIT   ?= 0.15
+BENCH_DIR     ?= tb
 POWER_DB       = $(BUILD)/$(POWER_STAGE).odb
 POWER_DIR      = $(BUILD)/power/$(POWER_STAGE)
 
@@ -31,9 +32,9 @@ $(POWER_DIR)/cells.v: $(POWER_DIR)/clb.v scripts/power_cells.py
 	python3 scripts/power_cells.py $< $@ --macros $(MACROS)
 
 $(POWER_DIR)/sim.stamp: $(POWER_DIR)/cells.v FORCE
-	@$(STAMP) $@ $(POWER_DIR)/clb.v $(POWER_DIR)/cells.v scripts/power_sim.sh $(wildcard tb/*.sv) $(wildcard models/*.sv)
+	@$(STAMP) $@ $(POWER_DIR)/clb.v $(POWER_DIR)/cells.v scripts/power_sim.sh $(wildcard $(BENCH_DIR)/*.sv) $(wildcard models/*.sv)
 $(POWER_DIR)/obj/sim: $(POWER_DIR)/sim.stamp
-	NUM_THREADS=$(POWER_THREADS) sh scripts/power_sim.sh build $(POWER_DIR)
+	BENCH_DIR=$(BENCH_DIR) NUM_THREADS=$(POWER_THREADS) sh scripts/power_sim.sh build $(POWER_DIR)
 
 $(POWER_DIR)/idle.window: $(POWER_DIR)/obj/sim
 	sh scripts/power_sim.sh run $(POWER_DIR) idle idle_start_ns idle_end_ns $(POWER_IDLE_RUN)

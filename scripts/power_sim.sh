@@ -5,7 +5,9 @@ set -e
 action=$1
 dir=$2
 shift 2
-bench="tb/clb_bench_pkg.sv tb/clb_link_pkg.sv tb/clb_tb.sv"
+# BENCH_DIR names another copy of the bench, such as an ECO's patched one
+bench_dir=${BENCH_DIR:-tb}
+bench="$bench_dir/clb_bench_pkg.sv $bench_dir/clb_link_pkg.sv $bench_dir/clb_tb.sv"
 threads=${NUM_THREADS:-2}
 
 case $action in

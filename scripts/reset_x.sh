@@ -2,12 +2,14 @@
 # Four-state reset check of the RTL in Icarus.
 # usage: reset_x.sh FOLDER [RTL_FILE SED_SCRIPT]
 # With a file and a sed script, a copy of that file edited by the script replaces it.
+# RTL_DIR names another copy of the RTL, such as an ECO's patched one.
 set -u
 
 folder=$1
 mutated=${2:-}
 edit=${3:-}
 root=$(cd "$(dirname "$0")/.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 fail() {
@@ -29,10 +31,10 @@ for output in $outputs; do
 done
 
 # Package first, the clock gate cell from the kit's model
-[ -f "$root/rtl/clb_pkg.sv" ] || fail "no rtl/clb_pkg.sv"
-sources=("$root/rtl/clb_pkg.sv")
-for file in "$root"/rtl/*.sv; do
-    [ "$file" = "$root/rtl/clb_pkg.sv" ] && continue
+[ -f "$rtl/clb_pkg.sv" ] || fail "no $rtl/clb_pkg.sv"
+sources=("$rtl/clb_pkg.sv")
+for file in "$rtl"/*.sv; do
+    [ "$file" = "$rtl/clb_pkg.sv" ] && continue
     if [ -n "$mutated" ] && [ "$(basename "$file")" = "$(basename "$mutated")" ]; then
         copy=$folder/$(basename "$file")
         sed "$edit" "$file" > "$copy"
