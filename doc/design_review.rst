@@ -183,3 +183,48 @@ S10  The hand-off tables' port budgets count from another  medium   the port clo
      ``at_mean_arrival`` picked one 13.3 ps before the              after, as the hand-off constraints do             ``runs/port_hold.rst``
      mean at SS, and CHI input hold at FF read -10.4 ps
 ==== ===================================================== ======== ================================================= ===============================
+
+ECO 1, release 1.2
+------------------
+
+From release 1.2 a frame dropped for a sequence gap is counted in
+``SEQ_ERRORS`` only when no nak is outstanding (Inula-CLB specification,
+Receive rules, rule 4). The change was read against the cases below before
+the ECO was made.
+
+==== ===================================================== ======== ================================================= ===============================
+id   failing case                                          severity fix                                               covered by
+==== ===================================================== ======== ================================================= ===============================
+E1   An episode that a CRC drop opens and a gap continues: medium   a bad frame sets nak_outstanding in the same      ``test=errors`` (episode cases:
+     the frames behind the dropped one arrive as gaps, and          check stage as a gap does, and the event register a bad CRC at PHY latencies 2 to
+     in release 1.1 each added one to SEQ_ERRORS.                   reads it, so the gap frames behind it are not     5 adds 1 to CRC_ERRORS and 0 to
+                                                                    counted; the bad frame adds one to CRC_ERRORS     SEQ_ERRORS)
+E2   A nak lost on the link: the episode ends only when    medium   nak_outstanding stays set until the next accept,  ``test=errors`` (a lost frame
+     the partner's replay timer runs out, and every frame           so none of those gap frames counts and no second  whose nak and first replay are
+     until then is a gap (259 in the bench).                        nak is sent                                       lost: 1 in all, one partner
+                                                                                                                      timeout)
+E3   A reset of either domain in the middle of an episode: medium   ``rst_n`` clears nak_outstanding and the counter  ``test=errors`` (``reg_rst_n``
+     a count kept from before the reset, or an episode              together; ``reg_rst_n`` alone resets neither,     and ``rst_n`` in an episode,
+     that outlives it, would count the next loss wrongly.           since both are in the core domain, so the episode with a read in the first cycle
+                                                                    and its count go on                               after each)
+E4   A counter clear in the same cycle as a counted gap:   low      none: the clear wins, as for every counter since  ``test=errors`` (the loss moved
+     the clear and the increment meet in one register.              release 1.0, and the loss is not counted; a count cycle by cycle around the
+                                                                    can never exceed one for the episode              clear, never above 1); the
+                                                                                                                      exact cycle is listed as not
+                                                                                                                      checked
+E5   Saturation: with one count an episode, SEQ_ERRORS     low      none: the saturation compare is release 1.1's and sign-off ``rtl`` and ``equiv``
+     reaches 0xFFFF only after 65,535 episodes.                     unchanged                                         on the ECO database; not
+                                                                                                                      simulated (verification, What
+                                                                                                                      is not checked)
+E6   Hold at FF on the new gate's paths: the gate adds a   medium   one AND2 in the regular Vt; in the ECO stage's    sign-off ``slack`` on the ECO
+     short path from nak_outstanding to the event                   own extraction the path from nak_outstanding      database (both modes, SS, TT
+     register, and the nak register's QN gains a load and           through the gate holds by 51.8 ps at FF, and its  and FF); ``eco_timing.rpt`` of
+     a new wire.                                                    other loads by 24.2 ps or more                    the ECO stage;
+                                                                                                                      ``runs/eco_1.rst``
+E7   The gate's nets are routed with every other wire held medium   obstructions are built from each held net's       sign-off ``routing``, ``drc``
+     as an obstruction and copied back: a shape drawn               decoded wire (segments with their extensions,     (sampled windows) and ``lvs``
+     wrong as an obstruction, or a wire copied wrong,               vias, patches) and its port pins; the copy        on the ECO database;
+     leaves a short or a spacing error that the router did          replays the router's wire opcode by opcode        ``eco1.changes.rpt`` (every
+     not see.                                                                                                         other net's wire identical to
+                                                                                                                      release 1.1's)
+==== ===================================================== ======== ================================================= ===============================

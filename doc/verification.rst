@@ -283,8 +283,10 @@ first-draw figures in a ``signoff --only lock,design,bench,mutants,coverage``
 run on the patched files: 677 of 677 lines, 345 of 346 branches,
 30 of 30 mutants over all modules and 20 of 20 in control logic, with one of
 each group proved equivalent. With ``--seed 2`` it gave 27 of 30 and 19 of
-20, and the survivors are the four in the table below. The ``gatesim``
-check has not been run on release 1.2 netlists.
+20, and the survivors are the four in the table below. In run release-5
+the ``gatesim`` check passed on the ECO's synthesized and final netlists (24
+of 24), and ``bench``, ``coverage`` and ``mutants`` passed again under
+``signoff/clb_eco1.toml``.
 
 In the first draw one mutant of each group was proved equivalent and
 replaced, and in the second draw one of all modules. The branch left

@@ -55,6 +55,20 @@ release-4    bec2c6b        clean        +18.8    0        +3.6      0          
                             clone, GDS
                             (PASS; own
                             checks pass)
+eco1-1       uncommitted    ECO route    -        -        -         -          not run  -          ``eco_1.rst``
+                            stopped
+                            (whole block
+                            rerouted)
+eco1-2       uncommitted    ECO, GDS     +18.8    0        +3.6      0          0        6,329      ``eco_1.rst``
+                            (equiv FAIL,
+                            empty patch)
+eco1-3       3988f63        ECO, GDS     +18.8    0        +3.6      0          0        6,329      ``eco_1.rst``
+                            (logic and
+                            own checks
+                            PASS)
+release-5    3988f63        clean        +18.8    0        +3.6      0          0        6,329      ``release_5.rst``
+                            clone, GDS,
+                            ECO 1
 ============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
 
 Timing in the cts-1 and route-1 rows is the flow's own (placement estimates,
@@ -70,10 +84,12 @@ integration-2, release 1.0's block taken apart port by port). The port strips
 of release 1.1 were judged at placement and global route in
 ``port_strip_1.rst`` (runs rebuild-1.0 and strip-1 to strip-3), and the port
 cells held in place in ``port_hold.rst`` (runs port-hold-1, release-3 and
-port-hold-2).
+port-hold-2). ECO 1 of release 1.2 is recorded in ``eco_1.rst`` (runs eco1-1
+to eco1-3, in the working build) and its release run in ``release_5.rst``.
 
 The layout pictures are ``clb_place.png`` and ``clb_place_small.png`` (placed)
 and ``clb_route.png`` and ``clb_route_small.png`` (routed, M6 and M7 only),
 made by ``scripts/layout_picture.py`` from the database's DEF of a release
 1.0 build, and ``clb_floorplan.png`` (macros labelled, cells by half, no
-wires), made by ``make floorplan-picture`` from run release-4's final DEF.
+wires), made by ``make floorplan-picture`` from the final DEF of run
+release-5's ECO database.

@@ -10,13 +10,14 @@ SRAM macros (replay buffer, transmit staging and receive queues).
 
 ![floorplan](runs/clb_floorplan.png)
 
-The routed block of release 1.1: receive half west, transmit half east, the
-four replay macros in the transmit half with the DAT staging macros beside
-them, and the ten receive queues in two rows in the north-west. Along the
-north and south edges the macros stand back from the pins by the port strips,
-the bands of rows in which every port register sits beside its pin. The PHY is
-on the south edge and the mesh on the north edge. Drawn by `make
-floorplan-picture`.
+The routed block of release 1.2, which is release 1.1's with one gate added by
+ECO 1: receive half west, transmit half east, the four replay macros in the
+transmit half with the DAT staging macros beside them, and the ten receive
+queues in two rows in the north-west. Along the north and south edges the
+macros stand back from the pins by the port strips, the bands of rows in which
+every port register sits beside its pin. The PHY is on the south edge and the
+mesh on the north edge. Drawn by `make floorplan-picture
+FLOORPLAN_DEF=build/eco1/6_final.def`.
 
 ## Releases
 
@@ -26,6 +27,7 @@ Releases are named by commit; the repository carries no tags.
 |---|---|---|---|
 | 1.0 | 8d9fe28 (block built at cd301d5) | `release-1`, `runs/release_1.rst` | first release: SIGNOFF PASS; the integrator check missed at FF on 22 ports |
 | 1.1 | 3ecbf29 (block built at bec2c6b) | `release-4`, `runs/release_4.rst` | port strips on the north and south edges (no RTL change, same outline and pins, held by sign-off's `frozen` check against 1.0's floorplan); the cell on each port's pin net held in place through every legalization; the hand-off model's constraints and tables count from the block's own reference register, picked with the SPEF read; clock leaves balanced by Vt in the swap stage; pin-net figure in `make measure` |
+| 1.2 | the commit that adds `runs/release_5.rst` (block built at 3988f63) | `release-5`, `runs/release_5.rst` | ECO 1 on release 1.1's routed database: `SEQ_ERRORS` counts a frame dropped for a sequence gap only when the gap opens an error episode (specification, Receive rules, rule 4); one AND2 added on a decap's site, its three nets routed alone, every other cell and wire as in 1.1 (`runs/eco_1.rst`) |
 
 Earlier versions of this file said that release 1.0 was tag `v1.0`. Tags do
 not come through a landing, so that tag is not in this repository; 1.0 is
@@ -38,36 +40,55 @@ never signed off. A second run (`release-3`) stopped at fill
 The design counts as signed off only when `signoff run` gives SIGNOFF PASS
 and every one of the project's own checks passes.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is built by `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in
-a fresh clone of commit bec2c6b with an empty build folder (run `release-4`,
-`runs/release_4.rst`). `signoff run signoff/clb.toml --release` then ran in
-the same clone at the release commit, which adds only the records, the
-regenerated reports and the run's `runs/signoff.csv`: at 3ecbf29 it gave SIGNOFF
-PASS, 29 checks, with `record` comparing the figures against that file, exit
-status 0.
+Release 1.2 is release 1.1 with ECO 1: `SEQ_ERRORS` counts a frame dropped
+for a sequence gap only when the gap opens an error episode, so that one frame
+lost on the PHY reads as one. Releases 1.0 and 1.1 count every frame dropped
+for a gap. The released RTL, bench and flow scripts stay as they were, so
+`make` still rebuilds release 1.1's database (`build/clb/6_final.odb`). The
+RTL, reference-model and bench change is `eco/seq_errors.patch`, which make
+applies to a copy in `build/eco1/src`. The netlist edit is
+`flow/clb/eco1.tcl`, made on release 1.1's routed database: one AND2 on the
+site of a decap, with its three nets routed alone while every other wire is
+held (`flow/lib/eco_route.py`). `signoff/clb_eco1.toml` signs off the result
+with the same limits, a `[frozen]` table against release 1.1's routed
+database and goals of its own (`runs/eco_1.rst`).
 
-**Signed off: SIGNOFF PASS**, 28 checks in both modes at SS, TT and FF, with
-`frozen` holding the outline and every pin to release 1.0's floorplan, and
-every one of the project's own checks passes (`make signoff` exit status 0),
-each `-fails` run failing on its bad input. Every figure with its limit is in
-the sign-off report, `doc/signoff_report.rst`, generated from the run's
-reports.
+Release 1.2 is built by `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in
+a fresh clone of commit 3988f63 with an empty build folder (run `release-5`,
+`runs/release_5.rst`). It rebuilds release 1.1 to GDS, signs it off with its
+own checks and hand-off views, then applies ECO 1 and does the same for the ECO
+database. `signoff run signoff/clb_eco1.toml --release` then runs in the same clone at
+the release commit, which adds only the records, the regenerated reports and
+the run's `runs/signoff.csv`.
 
-| target | limit | result, run `release-4` | from |
+**Signed off: SIGNOFF PASS** on both configurations, 28 checks each in both
+modes at SS, TT and FF: `signoff/clb.toml` on release 1.1's rebuilt database
+and `signoff/clb_eco1.toml` on the ECO database, whose `frozen` check holds it
+to release 1.1's routed database. Every one of the project's own checks passes
+on both databases (`make signoff` exit status 0, 136 min 47 s), each `-fails`
+run failing on its bad input. Every figure with its limit is in the sign-off
+report, `doc/signoff_report.rst`, generated from the ECO database's reports.
+Release 1.1's figures (`runs/release_4.rst`) came out the same in this run;
+the table notes where the ECO moved one.
+
+| target | limit | result, run `release-5` (ECO database) | from |
 |---|---|---|---|
+| ECO cells added, moved, nets rerouted | goals: at most 1, 0, 3 | 1, 0, 3; 0 cells resized; every other net's wires as in release 1.1 | sign-off `frozen` and `goals`, `eco1.changes.rpt` |
+| boundary, clock tree, placement against release 1.1 | unchanged | ports, pins, pin order, outline, clock tree and placement unchanged | sign-off `frozen` |
+| `SEQ_ERRORS` from release 1.2: one count per error episode | specification, Receive rules, rule 4 | episode cases pass on the patched RTL and both ECO netlists; the patched bench fails on release 1.1 (`runs/eco_1.rst`) | sign-off `bench` and `gatesim`, run `test=errors` |
 | throughput, frames per cycle each way | 1.0 | 1.0 tx, 1.0 rx | sign-off `bench`, run `test=workload` |
 | latency CHI input register to PHY | at most 6 cycles | 5 | sign-off `bench`, run `test=latency` |
 | latency PHY to CHI output | at most 7 cycles | 6 | sign-off `bench`, run `test=latency` |
-| setup and hold, func and shift, SS and FF, extracted | slack not negative | setup +18.8 ps, hold +3.6 ps, 39 of 39 items | sign-off `slack` |
+| setup and hold, func and shift, SS and FF, extracted | slack not negative | setup +18.8 ps, hold +3.6 ps, 39 of 39 items (release 1.1: the same) | sign-off `slack` |
 | insertion delay at SS (FF) | at most 350 ps | 304.8 ps (228.5 ps) over the flops; 304.8 ps (228.5 ps) with the SRAM clock pins (estimate) | `make measure` |
 | skew at SS (FF) | at most 80 ps | 73.8 ps (78.2 ps) over the flops; 73.8 ps (78.2 ps) with the SRAM clock pins (estimate) | `make measure` |
 | hold buffers | under 10% of cell area | 6.52% | `make measure` |
 | SLVT share | at most 35% of cells | 7.76% | `make measure` |
 | idle power over full load, standard cells | at most 15% | 9.3% (2.54 over 27.15 mW at TT) | `make power-ratio` |
 | outline and utilization | 2:1, 46% at the floorplan | core 249.48 x 123.66 um and every pin as in release 1.0 (sign-off `frozen`), die 31,661 um2; 45.7% at the floorplan, 51.6% routed | `make check-floorplan`, `make measure` |
-| cells | at most 58,000 | 28,520 synthesized, 38,703 routed | sign-off `size`, `make measure` |
+| cells | at most 58,000 | 28,534 synthesized from the patched RTL (1.1: 28,520), 38,704 routed (1.1: 38,703) | sign-off `size`, `make measure` |
 | routing, DRC, LVS, equivalence, gate-level bench | pass | pass | sign-off |
 | static IR drop | at most 3% per rail | 2.03% VDD, 2.78% VSS (estimate, SRAM power) | sign-off `ir` |
 | clock slew at TT, port registers off the mean arrival | at most 60 ps, at most 50 ps | 28.1 ps, 36.1 ps | sign-off `clocks` |
@@ -89,20 +110,27 @@ Open:
   `clknet_4_12__leaf_clk_tx`, by about 90 um of M5 that release-2 did not
   have; its cause was not found (`runs/port_hold.rst`). The Vt swap stage
   brought the routed skew from 92.2 to 73.8 ps at SS.
-* The ECO round still reroutes the whole block on its guides; an incremental
-  round stopped with DRT-1231 on release 1.0's block (`runs/clock_3.rst`).
+* The flow's own ECO round (stage 5_3) still reroutes the whole block on its
+  guides; an incremental round stopped with DRT-1231 on release 1.0's block
+  (`runs/clock_3.rst`). ECO 1 does not use it: its nets were routed alone
+  with every other wire held, and no other net changed.
+* `SEQ_ERRORS` saturation is not simulated under the new rule (65,535
+  episodes), and the exact cycle in which a clear meets a counted gap is
+  bounded, not seen, by the bench.
 * SRAM figures (clock arrival at the macros, power, IR drop) rest on
   typical-only views and the specification's power estimates. Sign-off adds
   `power.macro_mw` to the Liberty figure of each macro.
 * DRC ran on the windows that sign-off samples; 51,910 markers in the rules
-  that stock blocks break too were not judged. The integrator check was not
-  run in the shift mode.
+  that stock blocks break too were not judged. Whether a sampled window held
+  ECO 1's three nets was not established. The integrator check was not run in
+  the shift mode.
 
-The function work is unchanged since release 1.0: the bench passes all 12
-runs on the RTL and on both netlists, coverage is 677 of 677 lines and 345 of
-346 branches, and the mutant runs catch 30 of 30 and 20 of 20 in the default
-draw (run function-3; sign-off's `bench`, `gatesim`, `coverage` and `mutants`
-passed again in run release-4).
+For release 1.2 the patched bench adds the episode cases to its errors run
+(`doc/verification.rst`). It passes all 12 runs on the patched RTL and on
+both netlists of the ECO, coverage is 677 of 677 lines and 345 of 346
+branches, and the mutant runs catch 30 of 30 and 20 of 20 in the default draw
+(sign-off's `bench`, `gatesim`, `coverage` and `mutants` in run release-5).
+Release 1.1's own files pass the same checks under `signoff/clb.toml`.
 
 ## Use
 
@@ -117,7 +145,10 @@ passed again in run release-4).
 | `make handoff` | netlist, SPEF, LEF abstract, timing models and SDCs of the final block |
 | `make measure`, `make measure-check` | insertion delay, skew, hold-buffer share, SLVT share, utilization, pin-net wire capacitance |
 | `make scan-sim`, `make reset-x`, `make power-ratio` | scan shift through every chain, four-state reset simulation, idle-to-full power |
-| `make signoff` | the whole sign-off on a rebuilt design, then the checks above with their failing inputs, then the hand-off views |
+| `make signoff` | the whole sign-off on a rebuilt design, then the checks above with their failing inputs, then the hand-off views; then the same for ECO 1 |
+| `make eco` | ECO 1: the patched copy and its synthesis, the netlist edit and its route on release 1.1's database, fill check, GDS (`build/eco1`) |
+| `make eco-bench`, `make eco-ci-function`, `make eco-model-ref` | the patched copy's bench; its bench, mutants, coverage and reset check as CI runs them; the patched reference model's checks |
+| `make eco-checks`, `make eco-handoff` | the project's own checks and the hand-off views on the ECO database (`build/eco1/measure`, `build/eco1/handoff`) |
 | `make integrator-check`, `make port-clock` | the hand-off views timed in a fresh session, port clock arrival per corner |
 | `make signoff-report REPORT_RUN=NAME`, `make integration-table INTEGRATION_RUN=NAME` | the sign-off report and the port clock tables of the integration notes, from a run's reports |
 | `make floorplan-picture` | the floorplan picture above |
