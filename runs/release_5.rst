@@ -148,9 +148,18 @@ integration notes and ``clb_floorplan.png`` were generated from the ECO
 database's reports and final DEF of this run, and ``runs/signoff.csv`` is the
 one that the run recorded, with rows for both configurations. They go into the
 commit that adds this record, which adds only records, regenerated reports and
-that file, and that commit is release 1.2. The release check,
-``signoff run signoff/clb_eco1.toml --release``, then runs in the same clone at
-that commit.
+that file. That commit, 24c8eef, is release 1.2. The release check then ran
+in the same clone at 24c8eef (``signoff run signoff/clb_eco1.toml
+--release``), took 8 min 31 s and exited with status 0:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 90 s
+   PASS  frozen       6 of 6 items passed, 122 s
+   PASS  gatesim      24 of 24 items passed, 348 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS clb_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 Not checked
 -----------

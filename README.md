@@ -27,7 +27,7 @@ Releases are named by commit; the repository carries no tags.
 |---|---|---|---|
 | 1.0 | 8d9fe28 (block built at cd301d5) | `release-1`, `runs/release_1.rst` | first release: SIGNOFF PASS; the integrator check missed at FF on 22 ports |
 | 1.1 | 3ecbf29 (block built at bec2c6b) | `release-4`, `runs/release_4.rst` | port strips on the north and south edges (no RTL change, same outline and pins, held by sign-off's `frozen` check against 1.0's floorplan); the cell on each port's pin net held in place through every legalization; the hand-off model's constraints and tables count from the block's own reference register, picked with the SPEF read; clock leaves balanced by Vt in the swap stage; pin-net figure in `make measure` |
-| 1.2 | the commit that adds `runs/release_5.rst` (block built at 3988f63) | `release-5`, `runs/release_5.rst` | ECO 1 on release 1.1's routed database: `SEQ_ERRORS` counts a frame dropped for a sequence gap only when the gap opens an error episode (specification, Receive rules, rule 4); one AND2 added on a decap's site, its three nets routed alone, every other cell and wire as in 1.1 (`runs/eco_1.rst`) |
+| 1.2 | 24c8eef (block built at 3988f63) | `release-5`, `runs/release_5.rst` | ECO 1 on release 1.1's routed database: `SEQ_ERRORS` counts a frame dropped for a sequence gap only when the gap opens an error episode (specification, Receive rules, rule 4); one AND2 added on a decap's site, its three nets routed alone, every other cell and wire as in 1.1 (`runs/eco_1.rst`) |
 
 Earlier versions of this file said that release 1.0 was tag `v1.0`. Tags do
 not come through a landing, so that tag is not in this repository; 1.0 is
@@ -59,9 +59,10 @@ Release 1.2 is built by `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in
 a fresh clone of commit 3988f63 with an empty build folder (run `release-5`,
 `runs/release_5.rst`). It rebuilds release 1.1 to GDS, signs it off with its
 own checks and hand-off views, then applies ECO 1 and does the same for the ECO
-database. `signoff run signoff/clb_eco1.toml --release` then runs in the same clone at
+database. `signoff run signoff/clb_eco1.toml --release` then ran in the same clone at
 the release commit, which adds only the records, the regenerated reports and
-the run's `runs/signoff.csv`.
+the run's `runs/signoff.csv`: at 24c8eef it gave SIGNOFF PASS, 29 checks, with
+`record` comparing the figures against that file, exit status 0.
 
 **Signed off: SIGNOFF PASS** on both configurations, 28 checks each in both
 modes at SS, TT and FF: `signoff/clb.toml` on release 1.1's rebuilt database
