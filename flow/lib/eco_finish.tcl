@@ -34,13 +34,9 @@ file delete $report
 foreach scene {func_ss func_ff shift_ss shift_ff} {
     foreach delay {max min} {
         foreach pin $pins {
-            report_checks -through $pin -path_delay $delay -scene $scene -format full_clock_expanded >> $report
+            report_checks -through $pin -path_delay $delay -scenes $scene -format full_clock_expanded >> $report
         }
     }
-}
-foreach scene {func_ss func_ff shift_ss shift_ff} {
-    puts [format "eco timing %s: setup %.1f ps, hold %.1f ps" $scene \
-              [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
 }
 report_worst_slack -max
 report_worst_slack -min
