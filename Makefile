@@ -186,12 +186,10 @@ bench:
 model:
 	bash model/run.sh
 
-# CI: function checks, mutants, coverage and the four-state reset simulation, of release 1.1
-# and of ECO 1's patched copy
+# CI: function checks, mutants, coverage and the four-state reset simulation
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 	$(MAKE) reset-x reset-x-fails
-	$(MAKE) eco-ci-function
 
 # CI: the flow through placement with its constraint checks, early sign-off and the
 # floorplan check, which must also be seen to fail on a wrong setting
@@ -202,7 +200,7 @@ ci-flow: place
 
 # The whole sign-off on a rebuilt design, then the project's own checks of what sign-off does
 # not measure and the hand-off views. Each own check also runs once on a bad input and must
-# fail there. Then the same for ECO 1 on the rebuilt database (release 1.2).
+# fail there.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = scan-sim scan-sim-fails reset-x reset-x-fails measure measure-check measure-fails \
              power-ratio power-ratio-fails
@@ -211,10 +209,6 @@ signoff: finish $(REFERENCE_FLOORPLAN)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; done; \
 	$(MAKE) handoff || { echo "hand-off views failed"; status=1; }; \
-	$(MAKE) eco || { echo "ECO 1 failed"; exit 1; }; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) eco-handoff || { echo "hand-off views of the ECO failed"; status=1; }; \
 	exit $$status
 
 # Project checks that sign-off does not make, one file each

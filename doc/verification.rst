@@ -9,14 +9,12 @@ every run is chosen with ``+test=NAME``. A run ends with ``BENCH PASS`` as its
 last line, or with ``BENCH FAIL`` and the cycle and reason of the first
 failed check.
 
-This document describes the bench of release 1.2. Release 1.2 is release 1.1
-with ECO 1, in which ``SEQ_ERRORS`` counts a gap frame only when it opens an
-error episode. The ECO's RTL, reference model and bench changes stand in
-``eco/seq_errors.patch``, and make applies them to a copy of the files below
-(``build/eco1/src``), so that ``tb/`` and ``model/`` remain those of release
-1.1. Sign-off runs the patched copy under ``signoff/clb_eco1.toml`` and the
-files as they stand under ``signoff/clb.toml``. Where this document describes
-the episode cases and the new counting rule, it describes the patched copy.
+This document describes the bench of release 1.2, which the sources now hold
+as they stand. Release 1.2 is release 1.1 with ECO 1, in which ``SEQ_ERRORS``
+counts a gap frame only when it opens an error episode. Release 1.2 itself
+was built from a patch applied to a copy of the release 1.1 files; the RTL,
+reference model and bench in this repository now carry that change directly,
+and ``signoff/clb.toml`` runs them.
 
 Testbench
 ---------
@@ -280,13 +278,13 @@ mutants, control logic, ``--seed 2``    19 of 20      14 of 20
 
 The release 1.2 RTL, with the episode cases in the errors run, gave these
 first-draw figures in a ``signoff --only lock,design,bench,mutants,coverage``
-run on the patched files: 677 of 677 lines, 345 of 346 branches,
+run on the patched files (the files as they now stand): 677 of 677 lines, 345 of 346 branches,
 30 of 30 mutants over all modules and 20 of 20 in control logic, with one of
 each group proved equivalent. With ``--seed 2`` it gave 27 of 30 and 19 of
 20, and the survivors are the four in the table below. In run release-5
 the ``gatesim`` check passed on the ECO's synthesized and final netlists (24
-of 24), and ``bench``, ``coverage`` and ``mutants`` passed again under
-``signoff/clb_eco1.toml``.
+of 24), and ``bench``, ``coverage`` and ``mutants`` passed again under the
+ECO's own sign-off configuration of that release.
 
 In the first draw one mutant of each group was proved equivalent and
 replaced, and in the second draw one of all modules. The branch left

@@ -399,7 +399,9 @@ class LinkEnd:
             elif dist(self.expected_seq - 1, f["seq"]) < SEQ_SPACE // 2:
                 self.ack_owed = True
             else:
-                self.counters["seq_errors"] += 1
+                # only the gap that opens an error episode is counted
+                if not self.nak_out:
+                    self.counters["seq_errors"] += 1
                 self.nak_needed()
         elif kind == KIND_INIT:
             if self.expected_seq == INIT_FRAMES and f["seq"] < INIT_FRAMES:

@@ -74,7 +74,7 @@ else
   echo "FAIL test_ref (see $build/test_ref.log)"
   failures=$((failures + 1))
 fi
-for mode in crc protocol; do
+for mode in crc protocol episodes; do
   if python3 test_ref.py --break $mode > "$build/test_ref_$mode.log" 2>&1; then
     echo "FAIL test_ref --break $mode: the checks did not notice"
     failures=$((failures + 1))

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Checks of the Inula-CLB reference model. --break crc flips one bit of the
-CRC polynomial and --break protocol makes the receiver accept frames past a
-sequence gap; either must make the checks fail."""
+CRC polynomial, --break protocol makes the receiver accept frames past a
+sequence gap, and --break episodes counts every gap frame as releases 1.0 and
+1.1 did; each must make the checks fail."""
 
 import random
 import sys
@@ -79,8 +80,72 @@ def soak():
         assert all(sum(map(len, end.delivered)) > 100 for end in ends)
 
 
+def partner_frames(s, count):
+    words = []
+    for _ in range(count):
+        s.partner.mesh_send(3, len(s.partner.buffer))
+        words.append(s.partner.transmit())
+    return words
+
+
+def answer_nak(s):
+    word = s.dut.transmit()
+    assert clb_ref.unpack(word)["nak"] == 1, "no nak for the episode"
+    s.partner.receive(word)
+    replayed = []
+    while s.partner.replay_seq is not None:
+        replayed.append(s.partner.transmit())
+    return replayed
+
+
+def seq_error_episodes():
+    s = clb_ref.Scenario("episodes", "")
+    clb_ref.link_up(s)
+    dut = s.dut
+    counters = dut.counters
+
+    # one frame lost, five gap frames behind it
+    words = partner_frames(s, 7)
+    for word in words[:1] + words[2:]:
+        dut.receive(word)
+    assert counters["seq_errors"] == 1, f"lost frame counted {counters['seq_errors']} times"
+    for word in answer_nak(s):
+        dut.receive(word)
+    assert dut.expected_seq == clb_ref.unpack(words[-1])["seq"] + 1
+
+    # a second loss is a second episode
+    words = partner_frames(s, 4)
+    for word in words[1:]:
+        dut.receive(word)
+    assert counters["seq_errors"] == 2, f"two episodes counted as {counters['seq_errors']}"
+
+    # the first frame of the replay is lost too, while the nak is still outstanding
+    replayed = answer_nak(s)
+    for word in replayed[1:]:
+        dut.receive(word)
+    assert counters["seq_errors"] == 2, "a gap inside an open episode was counted"
+    word = dut.transmit()
+    assert word is None or clb_ref.unpack(word)["nak"] == 0, "a second nak in one episode"
+
+    # no nak this time, so the partner's timeout ends the episode
+    s.partner.timeout()
+    while s.partner.replay_seq is not None:
+        dut.receive(s.partner.transmit())
+    assert dut.nak_out is False and dut.expected_seq == s.partner.next_seq
+
+    # a bad CRC opens the episode, and the gap frames behind it are not counted
+    words = partner_frames(s, 5)
+    dut.receive(words[0] ^ (1 << 100))
+    for word in words[1:]:
+        dut.receive(word)
+    assert counters["crc_errors"] == 1 and counters["seq_errors"] == 2, dict(counters)
+    for word in answer_nak(s):
+        dut.receive(word)
+    assert dut.expected_seq == s.partner.next_seq and counters["seq_errors"] == 2
+
+
 TESTS = [check_value, against_bitwise, kept_and_live, sealed_frames_check,
-         pack_round_trip, init_adverts, soak]
+         pack_round_trip, init_adverts, soak, seq_error_episodes]
 
 
 def accept_gaps():
@@ -97,6 +162,22 @@ def accept_gaps():
     clb_ref.LinkEnd.receive = broken
 
 
+def count_every_gap():
+    receive = clb_ref.LinkEnd.receive
+
+    def counting(self, word):
+        before = self.counters["seq_errors"]
+        was_out = self.nak_out
+        receive(self, word)
+        f = clb_ref.unpack(word)
+        gap = (clb_ref.crc_ok(word) and f["kind"] == clb_ref.KIND_SEQ and self.advert_done
+               and clb_ref.dist(self.expected_seq - 1, f["seq"]) >= clb_ref.SEQ_SPACE // 2)
+        if gap and was_out and self.counters["seq_errors"] == before:
+            self.counters["seq_errors"] += 1
+
+    clb_ref.LinkEnd.receive = counting
+
+
 def main():
     args = sys.argv[1:]
     if "--break" in args:
@@ -105,6 +186,8 @@ def main():
             clb_ref.set_poly(clb_ref.POLY ^ 0x0020)
         elif what == "protocol":
             accept_gaps()
+        elif what == "episodes":
+            count_every_gap()
         else:
             print(f"unknown --break {what}")
             return 2

@@ -235,7 +235,7 @@ module clb_rx_check
       ack_due3 <= ack_due;
       nak_due3 <= nak_due;
       rx_crc_error <= bad;
-      rx_seq_error <= gap;
+      rx_seq_error <= gap && !nak_outstanding;
       rx_fatal_init <= fatal_init;
       rx_fatal_sequence <= fatal_sequence;
     end

@@ -37,10 +37,12 @@ package clb_link_pkg;
     bit nak_owed;
     longint crc_errors;
     longint seq_errors;
+    longint gap_frames;
     longint accepted;
     longint accepted_flits;
     longint duplicates;
     longint nak_episodes;
+    longint episode_start;
 
     // the ack named by each recent nak episode, when it began
     longint episode_cycle [$];
@@ -58,10 +60,12 @@ package clb_link_pkg;
       nak_owed = 0;
       crc_errors = 0;
       seq_errors = 0;
+      gap_frames = 0;
       accepted = 0;
       accepted_flits = 0;
       duplicates = 0;
       nak_episodes = 0;
+      episode_start = -1;
       episode_cycle.delete();
       episode_ack.delete();
     endfunction
@@ -75,6 +79,7 @@ package clb_link_pkg;
         nak_owed = 1;
         nak_outstanding = 1;
         nak_episodes++;
+        episode_start = now_cycle;
         episode_cycle.push_back(now_cycle);
         episode_ack.push_back(ack_seq());
         if (episode_ack.size() > 16) begin
@@ -125,7 +130,10 @@ package clb_link_pkg;
           duplicates++;
           return V_DUPLICATE;
         end
-        seq_errors++;
+        // only a gap that opens an error episode is counted
+        if (!nak_outstanding)
+          seq_errors++;
+        gap_frames++;
         owe_nak();
         return V_GAP;
       end
@@ -165,6 +173,7 @@ package clb_link_pkg;
     bit fatal_is_error;
     bit trace;
     int null_spacing;
+    int send_permille;
     bit hold_drain [4];
     int drain_permille [4];
     int to_send [4];
@@ -215,6 +224,7 @@ package clb_link_pkg;
       fatal_is_error = 1;
       trace = 0;
       null_spacing = 16;
+      send_permille = 1000;
       external = 0;
       for (int n = 0; n < 4; n++) begin
         limit[n] = 128;
@@ -410,6 +420,11 @@ package clb_link_pkg;
       return 0;
     endfunction
 
+    // new flits at a reduced rate, drawn only below the full rate so that other runs keep their draws
+    function bit send_now();
+      return send_permille >= 1000 || rng.chance(send_permille);
+    endfunction
+
     function flit_t next_flit(int net);
       flit_t f;
       far[net]--;
@@ -527,7 +542,7 @@ package clb_link_pkg;
         init_sent++;
         store_new(f);
         go = 1;
-      end else if (state == RUN && outstanding() < 256 && flit_ready()) begin
+      end else if (state == RUN && outstanding() < 256 && flit_ready() && send_now()) begin
         f = sequenced_frame(1);
         // a replay restarted right behind a chosen new frame, as a late nak would
         if (replay_after == next_seq) begin

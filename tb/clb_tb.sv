@@ -637,6 +637,7 @@ module clb_tb;
     partner.enable = 0;
     partner.fatal_is_error = 1;
     partner.fail_limit = 4;
+    partner.send_permille = 1000;
     for (int n = 0; n < 4; n++)
       partner.limit[n] = 128;
     board_wire.clear();
@@ -927,7 +928,11 @@ module clb_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        test_episodes();
+      end
+      "episodes": test_episodes();
       "replay": test_replay();
       "credits": test_credits();
       "registers": test_registers();
@@ -1159,6 +1164,337 @@ module clb_tb;
     if (monitor.new_frames < 600)
       fail($sformatf("errors: only %0d frames, the sequence number did not wrap", monitor.new_frames));
     expect_state(RUN, "errors end");
+  endtask
+
+  // SEQ_ERRORS episodes
+
+  longint want_crc = 0;
+  longint want_seq = 0;
+
+  // both error counters cleared with no episode open
+  task automatic clear_link_errors();
+    reg_write(A_CRC_ERRORS, 32'h0);
+    reg_write(A_SEQ_ERRORS, 32'h0);
+    shadow.crc_errors = 0;
+    shadow.seq_errors = 0;
+    want_crc = 0;
+    want_seq = 0;
+  endtask
+
+  // The expected counts come from the case itself, and the shadow must agree with them
+  task automatic expect_link_errors(string what);
+    if (shadow.crc_errors != want_crc || shadow.seq_errors != want_seq)
+      fail($sformatf("%s: the shadow counted %0d CRC and %0d sequence errors, the case gives %0d and %0d",
+                     what, shadow.crc_errors, shadow.seq_errors, want_crc, want_seq));
+    expect_counters(want_crc, want_seq, -1, -1, -1, what);
+  endtask
+
+  task automatic wait_episode_open(longint episodes, int max_cycles, string what);
+    longint start;
+    start = cycle;
+    while (shadow.nak_episodes == episodes && cycle - start < max_cycles)
+      cycles(1);
+    if (shadow.nak_episodes == episodes)
+      fail($sformatf("%s: no error episode began", what));
+  endtask
+
+  task automatic wait_episode_end(int max_cycles, string what);
+    longint start;
+    start = cycle;
+    while (shadow.nak_outstanding && cycle - start < max_cycles)
+      cycles(1);
+    if (shadow.nak_outstanding)
+      fail($sformatf("%s: the error episode did not end within %0d cycles", what, max_cycles));
+    cycles(10);
+  endtask
+
+  // One error towards the bridge in traffic: it opens exactly one episode,
+  // gap frames follow it, and the bridge answers it with exactly one nak.
+  task automatic one_episode(int action, int frames, string what);
+    longint episodes;
+    longint gaps;
+    longint naks;
+    episodes = shadow.nak_episodes;
+    gaps = shadow.gap_frames;
+    naks = monitor.nak_frames;
+    rx_line.add_rule(action, MATCH_SEQUENCED, 0, 0, frames, -1);
+    wait_rules(rx_line, 200, what);
+    wait_episode_open(episodes, 100, what);
+    wait_episode_end(1000, what);
+    if (shadow.nak_episodes != episodes + 1)
+      fail($sformatf("%s: %0d error episodes, expected one", what, shadow.nak_episodes - episodes));
+    if (shadow.gap_frames - gaps < 2)
+      fail($sformatf("%s: only %0d gap frames followed the error", what, shadow.gap_frames - gaps));
+    if (monitor.nak_frames - naks != 1)
+      fail($sformatf("%s: %0d naks sent for one error episode", what, monitor.nak_frames - naks));
+  endtask
+
+  // A lost frame whose nak is lost too, so that gap frames keep arriving
+  // until the partner's replay timer ends the episode. Returns once the gap
+  // that opened it has been counted.
+  task automatic open_long_episode(string what);
+    longint episodes;
+    episodes = shadow.nak_episodes;
+    tx_line.add_rule(ACT_DROP, MATCH_NAK, 0, 0, 1, 0);
+    rx_line.add_rule(ACT_DROP, MATCH_SEQUENCED, 0, 0, 1, 0);
+    wait_episode_open(episodes, 300, what);
+    if (shadow.seq_errors != want_seq + 1)
+      fail($sformatf("%s: the episode did not begin with a gap", what));
+    want_seq++;
+    cycles(12);
+  endtask
+
+  task automatic expect_long_episode_end(longint timeouts, string what);
+    wait_episode_end(3000, what);
+    if (tx_line.rules_left() != 0)
+      fail($sformatf("%s: the bridge sent no nak to lose", what));
+    if (partner.timeouts != timeouts + 1)
+      fail($sformatf("%s: %0d partner timeouts, the episode must end on one", what,
+                     partner.timeouts - timeouts));
+  endtask
+
+  task automatic test_episodes();
+    longint gaps;
+    longint naks;
+    longint timeouts;
+    longint episodes;
+    longint raised;
+    longint acked;
+    int ticket;
+    int frame;
+    int latency;
+    int early;
+    int between;
+    int late;
+    longint offset;
+    longint last_cleared;
+    longint first_counted;
+    logic [31:0] data;
+
+    partner.replay_timeout = 300;
+    reg_write(A_REPLAY_CTRL, 32'h0004_012C);
+    if (partner.state != RUN)
+      bring_up(BRIDGE_FIRST, 3000);
+    open_sinks();
+    traffic(1, 1);
+    cycles(100);
+    clear_link_errors();
+
+    // At every PHY latency: a lost frame, a bad CRC, and three frames lost in a row
+    gaps = shadow.gap_frames;
+    latency = tx_line.latency;
+    for (int lat = 2; lat <= 5; lat++) begin
+      tx_line.latency = lat;
+      rx_line.latency = lat;
+      cycles(20);
+      one_episode(ACT_DROP, 1, $sformatf("lost frame, latency %0d", lat));
+      want_seq++;
+      expect_link_errors($sformatf("lost frame, latency %0d", lat));
+      one_episode(ACT_CORRUPT, 1, $sformatf("bad CRC, latency %0d", lat));
+      want_crc++;
+      expect_link_errors($sformatf("bad CRC then gap frames, latency %0d", lat));
+      one_episode(ACT_DROP, 3, $sformatf("three frames lost, latency %0d", lat));
+      want_seq++;
+      expect_link_errors($sformatf("three frames lost, latency %0d", lat));
+    end
+    tx_line.latency = latency;
+    rx_line.latency = latency;
+    $display("episodes at PHY latencies 2 to 5: %0d gap frames behind 12 errors",
+             shadow.gap_frames - gaps);
+
+    // traffic from the partner only, so that the nak leaves in a frame of its own
+    traffic(0, 1);
+    cycles(50);
+    one_episode(ACT_DROP, 1, "lost frame, one-way traffic");
+    want_seq++;
+    expect_link_errors("lost frame, one-way traffic");
+    traffic(1, 1);
+
+    // two episodes, the second opened by a loss right after the first ends
+    clear_link_errors();
+    one_episode(ACT_DROP, 1, "first of two episodes");
+    one_episode(ACT_DROP, 1, "second of two episodes");
+    want_seq = 2;
+    expect_link_errors("two episodes");
+
+    // Frame M is lost and so is its replay, so the gap frames behind the
+    // replay meet the nak of the first gap still outstanding. No second nak
+    // is sent, and the partner's timer ends the episode.
+    clear_link_errors();
+    while (partner.replaying)
+      cycles(1);
+    frame = partner.next_seq;
+    episodes = shadow.nak_episodes;
+    naks = monitor.nak_frames;
+    timeouts = partner.timeouts;
+    rx_line.add_rule(ACT_DROP, MATCH_SEQ_NUM, frame, 0, 2, 0);
+    wait_rules(rx_line, 600, "replay lost");
+    gaps = shadow.gap_frames;
+    expect_long_episode_end(timeouts, "replay lost");
+    if (shadow.gap_frames == gaps)
+      fail("replay lost: no gap frame after the lost replay");
+    if (shadow.nak_episodes != episodes + 1 || monitor.nak_frames - naks != 1)
+      fail($sformatf("replay lost: %0d episodes and %0d naks, expected one each",
+                     shadow.nak_episodes - episodes, monitor.nak_frames - naks));
+    want_seq = 1;
+    expect_link_errors("gap while a nak is outstanding");
+    $display("replay lost: %0d gap frames behind the lost replay, episode ended by a partner timeout",
+             shadow.gap_frames - gaps);
+
+    // The remaining cases need an episode of some hundred cycles, so the
+    // partner sends at a quarter of the rate and its timer runs longer.
+    partner.send_permille = 250;
+    partner.replay_timeout = 800;
+
+    // nak lost, counter cleared in the middle of the episode
+    clear_link_errors();
+    timeouts = partner.timeouts;
+    open_long_episode("clear in an episode");
+    expect_link_errors("episode opened by a gap");
+    reg_write(A_SEQ_ERRORS, 32'h0);
+    want_seq = 0;
+    shadow.seq_errors = 0;
+    gaps = shadow.gap_frames;
+    if (!shadow.nak_outstanding)
+      fail("clear in an episode: the episode ended before the clear");
+    cycles(100);
+    expect_link_errors("cleared in an episode");
+    if (shadow.gap_frames == gaps || !shadow.nak_outstanding)
+      fail($sformatf("clear in an episode: %0d gap frames after the clear, episode open %0d",
+                     shadow.gap_frames - gaps, shadow.nak_outstanding));
+    expect_long_episode_end(timeouts, "clear in an episode");
+    expect_link_errors("episode ended after the clear");
+
+    // register-port reset in the middle of an episode, and a read of
+    // SEQ_ERRORS in the first reg_clk cycle after it; a write started by
+    // the reset would clear the counter
+    clear_link_errors();
+    timeouts = partner.timeouts;
+    open_long_episode("reg_rst_n in an episode");
+    poison_addr = A_SEQ_ERRORS;
+    poison_data = 32'h0;
+    fork
+      register_reset();
+      begin
+        #1.0;
+        ticket = reg_issue(1'b0, A_SEQ_ERRORS, 32'h0);
+      end
+    join
+    wait (reg_finished > ticket);
+    if (reg_last_data[15:0] != 16'(want_seq))
+      fail($sformatf("first access after reg_rst_n in an episode: SEQ_ERRORS %0d, expected %0d",
+                     reg_last_data[15:0], want_seq));
+    gaps = shadow.gap_frames;
+    if (!shadow.nak_outstanding)
+      fail("reg_rst_n in an episode: the episode ended before the read");
+    expect_long_episode_end(timeouts, "reg_rst_n in an episode");
+    if (shadow.gap_frames == gaps)
+      fail("reg_rst_n in an episode: no gap frame after the reset");
+    expect_link_errors("episode ended after reg_rst_n");
+    expect_state(RUN, "episode ended after reg_rst_n");
+
+    // A clear against the gap that opens an episode, with the loss swept
+    // cycle by cycle from 20 cycles before the request rises to 19 after.
+    // The cycle in which the write lands is not seen at the ports. A gap
+    // driven 8 cycles or more before the request must end at 0 and one
+    // driven after the acknowledge at 1. In between either is allowed, but
+    // reg_clk keeps its phase to clk, so the gaps that are counted must all
+    // come later than those that are not, with no cycle between them.
+    partner.send_permille = 1000;
+    partner.replay_timeout = 300;
+    early = 0;
+    between = 0;
+    late = 0;
+    last_cleared = -1000;
+    first_counted = 1000;
+    for (int loss = -20; loss < 20; loss++) begin
+      while (partner.replaying || shadow.nak_outstanding)
+        cycles(1);
+      episodes = shadow.nak_episodes;
+
+      // the request rises on the third falling edge of reg_clk from here
+      @(negedge reg_clk);
+      #1.0;
+      fork
+        begin
+          #24.0;
+          ticket = reg_issue(1'b1, A_SEQ_ERRORS, 32'h0);
+        end
+        begin
+          #(29.0 + real'(loss) * period_ns - period_ns / 2.0);
+          @(posedge clk);
+          rx_line.add_rule(ACT_DROP, MATCH_SEQUENCED, 0, 0, 1, 0);
+        end
+      join
+      wait (reg_finished > ticket);
+      raised = reg_raise_cycle;
+      acked = reg_ack_cycle;
+      wait_episode_open(episodes, 100, "clear against a gap");
+      wait_episode_end(1000, "clear against a gap");
+      offset = shadow.episode_start - raised;
+      reg_read(A_SEQ_ERRORS, data);
+      if (data[15:0] > 1)
+        fail($sformatf("gap at %0d cycles from the clear's request: SEQ_ERRORS %0d, expected 0 or 1",
+                       offset, data[15:0]));
+      else if (offset <= -8 && data[15:0] != 0)
+        fail($sformatf("gap %0d cycles before the clear's request: SEQ_ERRORS %0d, expected 0",
+                       -offset, data[15:0]));
+      else if (shadow.episode_start >= acked && data[15:0] != 1)
+        fail($sformatf("gap %0d cycles after the clear's acknowledge: SEQ_ERRORS %0d, expected 1",
+                       shadow.episode_start - acked, data[15:0]));
+      if (offset <= -8)
+        early++;
+      else if (shadow.episode_start >= acked)
+        late++;
+      else
+        between++;
+      if (data[15:0] == 0 && offset > last_cleared)
+        last_cleared = offset;
+      if (data[15:0] == 1 && offset < first_counted)
+        first_counted = offset;
+    end
+    $display("clear against a gap: %0d gaps before the request, %0d between, %0d after the acknowledge; last cleared at %0d, first counted at %0d cycles from the request",
+             early, between, late, last_cleared, first_counted);
+    if (early == 0 || first_counted == 1000 || last_cleared == -1000)
+      fail("clear against a gap: the sweep did not reach both sides of the clear");
+    else if (first_counted != last_cleared + 1)
+      fail($sformatf("clear against a gap: the last gap cleared came %0d cycles after the request and the first counted %0d",
+                     last_cleared, first_counted));
+
+    // Core reset in the middle of an episode, with a read of SEQ_ERRORS
+    // raised in the first cycle after it. After link-up a loss counts once.
+    partner.send_permille = 250;
+    partner.replay_timeout = 800;
+    clear_link_errors();
+    open_long_episode("rst_n in an episode");
+    partner.fatal_is_error = 0;
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        wait (!rst_n);
+        wait (rst_n);
+        ticket = reg_issue(1'b0, A_SEQ_ERRORS, 32'h0);
+      end
+    join
+    wait (reg_finished > ticket);
+    if (reg_last_data[15:0] != 16'h0)
+      fail($sformatf("first access after rst_n in an episode: SEQ_ERRORS %0d, expected 0",
+                     reg_last_data[15:0]));
+    partner_reset();
+    partner.replay_timeout = 300;
+    reg_write(A_REPLAY_CTRL, 32'h0004_012C);
+    bring_up(BRIDGE_FIRST, 3000);
+    traffic(1, 1);
+    cycles(100);
+    want_crc = 0;
+    want_seq = 0;
+    one_episode(ACT_DROP, 1, "lost frame after rst_n");
+    want_seq = 1;
+    expect_link_errors("lost frame after rst_n");
+
+    drain_all(3000, "episodes");
+    expect_shadow_counts("episodes end");
+    expect_state(RUN, "episodes end");
   endtask
 
   task automatic test_replay();

@@ -21,7 +21,13 @@ FLOORPLAN_DEF=build/eco1/6_final.def`.
 
 ## Releases
 
-Releases are named by commit; the repository carries no tags.
+Releases are named by commit; the repository carries no tags. A release is
+rebuilt from its own commit: check out the commit in the table (for 1.0 to
+1.2) in a fresh clone with an empty `build/`, and run `make signoff
+NUM_THREADS=8` there; for 1.2 that commit's `make signoff` rebuilds 1.1 and
+then applies ECO 1 to it. The present sources are not any of these releases:
+they hold ECO 1 in the RTL, the reference model and the bench (below), and
+`make` builds a new block from them.
 
 | release | commit | run | what changed |
 |---|---|---|---|
@@ -40,18 +46,28 @@ never signed off. A second run (`release-3`) stopped at fill
 The design counts as signed off only when `signoff run` gives SIGNOFF PASS
 and every one of the project's own checks passes.
 
+## Sources after release 1.2
+
+ECO 1 is folded into the sources: `rtl/clb_rx_check.sv`, `model/` and `tb/`
+carry the change that release 1.2 applied as a patch to a copy, so `tb/` is
+release 1.2's bench. The patch, the netlist edit and the ECO's own sign-off
+configuration left the tree with this change; `flow/lib/eco_route.py`, the
+router that routes a few nets with every other wire held, stays in the flow.
+`signoff/clb.toml` runs the bench, mutants and coverage on these files. A
+block built from them is a new build and has not been signed off.
+
 ## Release 1.2
 
 Release 1.2 is release 1.1 with ECO 1: `SEQ_ERRORS` counts a frame dropped
 for a sequence gap only when the gap opens an error episode, so that one frame
 lost on the PHY reads as one. Releases 1.0 and 1.1 count every frame dropped
-for a gap. The released RTL, bench and flow scripts stay as they were, so
-`make` still rebuilds release 1.1's database (`build/clb/6_final.odb`). The
-RTL, reference-model and bench change is `eco/seq_errors.patch`, which make
-applies to a copy in `build/eco1/src`. The netlist edit is
+for a gap. At the release commit the RTL, bench and flow scripts stood as in
+1.1, so `make` there rebuilds release 1.1's database (`build/clb/6_final.odb`). The
+RTL, reference-model and bench change was `eco/seq_errors.patch`, which make
+applied to a copy in `build/eco1/src`. The netlist edit was
 `flow/clb/eco1.tcl`, made on release 1.1's routed database: one AND2 on the
 site of a decap, with its three nets routed alone while every other wire is
-held (`flow/lib/eco_route.py`). `signoff/clb_eco1.toml` signs off the result
+held (`flow/lib/eco_route.py`). `signoff/clb_eco1.toml` signed off the result
 with the same limits, a `[frozen]` table against release 1.1's routed
 database and goals of its own (`runs/eco_1.rst`).
 
@@ -146,10 +162,7 @@ Release 1.1's own files pass the same checks under `signoff/clb.toml`.
 | `make handoff` | netlist, SPEF, LEF abstract, timing models and SDCs of the final block |
 | `make measure`, `make measure-check` | insertion delay, skew, hold-buffer share, SLVT share, utilization, pin-net wire capacitance |
 | `make scan-sim`, `make reset-x`, `make power-ratio` | scan shift through every chain, four-state reset simulation, idle-to-full power |
-| `make signoff` | the whole sign-off on a rebuilt design, then the checks above with their failing inputs, then the hand-off views; then the same for ECO 1 |
-| `make eco` | ECO 1: the patched copy and its synthesis, the netlist edit and its route on release 1.1's database, fill check, GDS (`build/eco1`) |
-| `make eco-bench`, `make eco-ci-function`, `make eco-model-ref` | the patched copy's bench; its bench, mutants, coverage and reset check as CI runs them; the patched reference model's checks |
-| `make eco-checks`, `make eco-handoff` | the project's own checks and the hand-off views on the ECO database (`build/eco1/measure`, `build/eco1/handoff`) |
+| `make signoff` | the whole sign-off on a rebuilt design, then the checks above with their failing inputs, then the hand-off views |
 | `make integrator-check`, `make port-clock` | the hand-off views timed in a fresh session, port clock arrival per corner |
 | `make signoff-report REPORT_RUN=NAME`, `make integration-table INTEGRATION_RUN=NAME` | the sign-off report and the port clock tables of the integration notes, from a run's reports |
 | `make floorplan-picture` | the floorplan picture above |
