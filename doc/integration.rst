@@ -191,6 +191,8 @@ port straight through (written from ``clb.v``), and ``clb_func_ss.sdc`` or
 to offer the same pins with the same directions. It then reads setup slack at
 SS and hold slack at FF at every budgeted port and compares them with the
 block's own slack from ``port_slack_ss.csv`` and ``port_slack_ff.csv``.
+``make integrator-check-shift`` does the same in the shift mode (Shift mode,
+below).
 
 A timing model written by ``write_timing_model`` holds no OCV derate, because
 OpenSTA moves the derates aside while it writes one. The top applies the
@@ -230,9 +232,60 @@ legalization, and ``make measure`` holds every pin net to 5 fF. In run
 release-5 (release 1.2) the largest pin net carries 3.264 fF (``chi_rxdat_flit[250]``), and
 the check passes at SS and FF with no port outside the band; the largest
 deviation from the band at FF, before the tolerance, is 8.7 ps
-(``phy_tx_data[478]``). The integrator may time every port from the model.
-``make integrator-check-fails`` hands the check the FF model as the SS one and
-passes only when the check fails at its comparison.
+(``phy_tx_data[478]``). The integrator may time every port from the
+functional model. ``make integrator-check-fails`` hands the check the FF model
+as the SS one and passes only when the check fails at its comparison.
+
+Shift mode
+^^^^^^^^^^
+
+``make integrator-check-shift`` writes shift views like the functional ones,
+from the shift constraints with ``scan_en``, ``test_mode`` and both resets held
+at 1, as sign-off and ``clb_shift.sdc`` hold them: ``clb_shift_ss.lib`` and
+``clb_shift_ff.lib`` with their constraints ``clb_shift_ss.sdc`` and
+``clb_shift_ff.sdc``, and the block's own shift slack in
+``port_slack_shift_ss.csv`` and ``port_slack_shift_ff.csv``. The band and the
+10 ps are those of the functional mode. These views are not handed over, and
+the target is not part of ``make signoff``, because the check cannot compare
+most ports in this mode.
+
+The check fails in the shift mode, because OpenSTA times almost none of the
+block's ports there. With ``scan_en`` held at 1 it disables the ICG arc that
+carries the rising edge from CLK to GCLK (``report_disabled_edges`` gives it
+as ``constant SE=1``), and only the falling edge passes the clock gates. The
+gated registers then capture and launch nothing, in the block's own timing and
+in the model that ``write_timing_model`` writes from it. On release 1.2's
+routed database, 7,546 of the 8,252 register clock pins get no rising edge in
+the shift mode, and 2,312 of the 2,367 budgeted ports reach no register that a
+rising edge reaches. These are the flit and PHY data ports (shift holds
+``phy_tx_data[489]`` constant), ``reg_addr``, ``reg_wdata`` and ``reg_we``, and
+16 of the 17 scan inputs and outputs. The model times none of them either, so
+block and model agree there, but nothing is compared. The slack tables list
+these ports with no slack, and the check fails on them with their count rather
+than pass over them.
+
+The table gives ``make integrator-check`` and ``make integrator-check-shift``
+on release 1.2's routed database, the one that run release-5 signed off (run
+integration-3). The largest deviation is how far the
+worst port lies outside the band before the tolerance, and a negative figure
+means that every port lies inside it.
+
+===== ====== ===== ======== ============ ============================= ======
+mode  corner slack compared outside band largest deviation             result
+===== ====== ===== ======== ============ ============================= ======
+func  SS     setup 2,367    0            -0.2 ps (``scan_out[12]``)    pass
+func  FF     hold  2,367    0            8.7 ps (``phy_tx_data[478]``) pass
+shift SS     setup 55       0            -0.2 ps (``reg_ack``)         fail
+shift FF     hold  55       0            7.1 ps (``scan_out[4]``)      fail
+===== ====== ===== ======== ============ ============================= ======
+
+The 55 ports that the block and the model both time lie inside the band at
+both corners, and the fast shift model handed over as the slow one puts 54 of
+them outside it. The failures are the 2,312 ports without timing, and
+``make integrator-check-shift`` fails on them. Until the shift mode times the gated
+registers, the shift model and ``clb_shift.sdc`` say nothing about those
+ports. Of the scan ports, only ``scan_in[7]`` and ``scan_out[4]`` are timed at
+the block's boundary in shift.
 
 Test
 ----

@@ -16,18 +16,28 @@ $(HANDOFF_DIR)/port_clock_%.csv $(HANDOFF_DIR)/port_clock_%.rpt $(HANDOFF_DIR)/p
         $(MEASURE_DIR)/settings.stamp scripts/port_clock.tcl $(FLOW_COMMON) $(PORT_CLOCK_SPEF)
 	CORNER=$* SPEF=$(HANDOFF_DIR)/clb_$*.spef $(FINAL_ENV) $(PHYSICAL_RUN) -log $(HANDOFF_DIR)/port_clock_$*.log scripts/port_clock.tcl
 
+# The same in the shift mode. make takes these rules before the functional ones for the
+# shift files, whose stem is shorter here.
+$(HANDOFF_DIR)/port_clock_shift_%.csv $(HANDOFF_DIR)/port_clock_shift_%.rpt $(HANDOFF_DIR)/port_slack_shift_%.csv: \
+        $(MEASURE_DIR)/settings.stamp scripts/port_clock.tcl $(FLOW_COMMON) $(PORT_CLOCK_SPEF)
+	MODE=shift CORNER=$* SPEF=$(HANDOFF_DIR)/clb_$*.spef $(FINAL_ENV) $(PHYSICAL_RUN) -log $(HANDOFF_DIR)/port_clock_shift_$*.log scripts/port_clock.tcl
+
 # The timing model takes each input's slew from the port slack table, and writes its own
 # constraints beside it.
 $(HANDOFF_DIR)/clb_ss.lib: $(HANDOFF_DIR)/port_slack_ss.csv
 $(HANDOFF_DIR)/clb_ff.lib: $(HANDOFF_DIR)/port_slack_ff.csv
 $(HANDOFF_DIR)/clb_func_%.sdc: $(HANDOFF_DIR)/clb_%.lib
 	@test -f $@ || { echo "scripts/handoff_liberty.tcl left no $@"; exit 1; }
+$(HANDOFF_DIR)/clb_shift_ss.lib: $(HANDOFF_DIR)/port_slack_shift_ss.csv
+$(HANDOFF_DIR)/clb_shift_ff.lib: $(HANDOFF_DIR)/port_slack_shift_ff.csv
+$(HANDOFF_DIR)/clb_shift_%.sdc: $(HANDOFF_DIR)/clb_shift_%.lib
+	@test -f $@ || { echo "scripts/handoff_liberty.tcl left no $@"; exit 1; }
 
 HANDOFF_PORT_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/, \
                      port_clock_$(corner).csv port_clock_$(corner).rpt port_slack_$(corner).csv clb_func_$(corner).sdc))
 handoff: $(HANDOFF_PORT_VIEWS)
 
-.PHONY: port-clock port-clock-fails integrator-check integrator-check-fails
+.PHONY: port-clock port-clock-fails integrator-check integrator-check-fails integrator-check-shift
 port-clock: $(HANDOFF_PORT_VIEWS)
 	@cat $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/port_clock_%.csv)
 
@@ -58,14 +68,31 @@ INTEGRATOR_RUN = FLOW_HOME=$(FLOW_HOME) CHECK_TOLERANCE_PS=$(INTEGRATOR_TOLERANC
 INTEGRATOR_VIEWS = $(addprefix $(HANDOFF_DIR)/,clb.v clb.lef) \
                    $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/, \
                    clb_$(corner).lib clb_func_$(corner).sdc port_slack_$(corner).csv))
+INTEGRATOR_SHIFT_VIEWS = $(addprefix $(HANDOFF_DIR)/,clb.v clb.lef) \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/, \
+                   clb_shift_$(corner).lib clb_shift_$(corner).sdc port_slack_shift_$(corner).csv))
 
 integrator-check: $(INTEGRATOR_VIEWS)
 	@mkdir -p $(INTEGRATOR_DIR)
 	@status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
-	    CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(INTEGRATOR_DIR) $(INTEGRATOR_RUN) \
+	    MODE=func CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(INTEGRATOR_DIR) $(INTEGRATOR_RUN) \
 	        > $(INTEGRATOR_DIR)/check_$$corner.log 2>&1 || status=1; \
 	    grep "^integrator check" $(INTEGRATOR_DIR)/check_$$corner.log || tail -3 $(INTEGRATOR_DIR)/check_$$corner.log; \
+	done; \
+	exit $$status
+
+# The shift mode as sign-off holds it (scan_en at 1). OpenSTA passes no rising edge through a
+# clock gate whose SE is held at 1, so most registers, and the ports they serve, have no
+# timing in the block or in its model. The check fails on those ports and stays out of the
+# sign-off run until it can compare them.
+integrator-check-shift: $(INTEGRATOR_SHIFT_VIEWS)
+	@mkdir -p $(INTEGRATOR_DIR)
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    MODE=shift CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(INTEGRATOR_DIR) $(INTEGRATOR_RUN) \
+	        > $(INTEGRATOR_DIR)/check_shift_$$corner.log 2>&1 || status=1; \
+	    grep "^integrator check" $(INTEGRATOR_DIR)/check_shift_$$corner.log || tail -3 $(INTEGRATOR_DIR)/check_shift_$$corner.log; \
 	done; \
 	exit $$status
 
@@ -78,10 +105,10 @@ integrator-check-fails: $(INTEGRATOR_VIEWS)
 	@for view in clb.v clb.lef clb_func_ss.sdc port_slack_ss.csv; do \
 	    ln -s $(abspath $(HANDOFF_DIR))/$$view $(INTEGRATOR_FAILS_DIR)/views/$$view; done
 	@ln -s $(abspath $(HANDOFF_DIR))/clb_ff.lib $(INTEGRATOR_FAILS_DIR)/views/clb_ss.lib
-	@if CORNER=ss HANDOFF_DIR=$(INTEGRATOR_FAILS_DIR)/views CHECK_DIR=$(INTEGRATOR_FAILS_DIR) $(INTEGRATOR_RUN) \
+	@if MODE=func CORNER=ss HANDOFF_DIR=$(INTEGRATOR_FAILS_DIR)/views CHECK_DIR=$(INTEGRATOR_FAILS_DIR) $(INTEGRATOR_RUN) \
 	    > $(INTEGRATOR_FAILS_DIR)/check.log 2>&1; then \
 	    echo "integrator_check.tcl passed the fast model at the slow corner"; exit 1; fi
-	@grep -E "^integrator check, corner ss, setup: FAIL, [0-9]+ ports compared, 0 unconstrained, [1-9][0-9]* outside" \
+	@grep -E "^integrator check, mode func, corner ss, setup: FAIL, [0-9]+ ports compared, 0 unconstrained, [1-9][0-9]* outside" \
 	    $(INTEGRATOR_FAILS_DIR)/check.log
 	@echo "integrator-check-fails: the check failed on the wrong model as it should"
 

@@ -118,6 +118,8 @@ $(HANDOFF_DIR)/clb.lef: $(HANDOFF_DIR)/clb_unordered.lef scripts/handoff_lef_ord
 	tclsh scripts/handoff_lef_order.tcl $< doc/interface.rst $@
 $(HANDOFF_DIR)/clb_%.lib: $(MEASURE_DIR)/settings.stamp scripts/handoff_liberty.tcl $(FLOW_COMMON) $(FINAL_SPEF)
 	CORNER=$* SPEF=$(HANDOFF_DIR)/clb_$*.spef $(FINAL_ENV) $(PHYSICAL_RUN) -log $(HANDOFF_DIR)/liberty_$*.log scripts/handoff_liberty.tcl
+$(HANDOFF_DIR)/clb_shift_%.lib: $(MEASURE_DIR)/settings.stamp scripts/handoff_liberty.tcl $(FLOW_COMMON) $(FINAL_SPEF)
+	MODE=shift CORNER=$* SPEF=$(HANDOFF_DIR)/clb_$*.spef $(FINAL_ENV) $(PHYSICAL_RUN) -log $(HANDOFF_DIR)/liberty_shift_$*.log scripts/handoff_liberty.tcl
 $(HANDOFF_DIR)/clb_func.sdc $(HANDOFF_DIR)/clb_shift.sdc: $(HANDOFF_DIR)/clb_%.sdc: \
         $(MEASURE_DIR)/settings.stamp scripts/handoff_sdc.tcl $(FLOW_COMMON) $(FINAL_SPEF:%=$(HANDOFF_DIR)/clb_ss.spef)
 	MODE=$* SPEF=$(HANDOFF_DIR)/clb_ss.spef $(FINAL_ENV) $(PHYSICAL_RUN) -log $(HANDOFF_DIR)/sdc_$*.log scripts/handoff_sdc.tcl

@@ -1,4 +1,4 @@
-# Timing model of the final block at one corner, functional mode, and the constraints that go with it
+# Timing model of the final block at one corner and mode, and the constraints that go with it
 
 source $::env(FLOW_LIB)/common.tcl
 
@@ -6,8 +6,26 @@ set corner $::env(CORNER)
 set database $::env(MEASURE_DB)
 set parasitics $::env(MEASURE_PARASITICS)
 set handoff $::env(HANDOFF_DIR)
-set liberty $handoff/clb_$corner.lib
-set model_sdc $handoff/clb_func_$corner.sdc
+
+# The functional model keeps its names without the mode. Shift holds scan_en at 1, as
+# sign-off and the hand-off constraints do.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+switch -- $mode {
+    func {
+        set library clb_$corner
+        set slew_file $handoff/port_slack_$corner.csv
+        set title Functional
+    }
+    shift {
+        set library clb_shift_$corner
+        set slew_file $handoff/port_slack_shift_$corner.csv
+        set title Shift
+        set ::scan_enable_free 0
+    }
+    default {error "MODE is $mode, not func or shift"}
+}
+set liberty $handoff/$library.lib
+set model_sdc $handoff/clb_${mode}_$corner.sdc
 file delete $liberty $liberty.partial $model_sdc
 
 # One corner a session. With both loaded, the fast model gets the slow clock-to-output.
@@ -38,7 +56,7 @@ rename ::set_driving_cell ::handoff_set_driving_cell
 proc ::set_driving_cell {args} {
     lappend ::drivers $args
 }
-set status [catch {read_strict_sdc $constraint_files(func)} message]
+set status [catch {read_strict_sdc $constraint_files($mode)} message]
 rename ::set_driving_cell {}
 rename ::handoff_set_driving_cell ::set_driving_cell
 if {$status} {
@@ -47,7 +65,6 @@ if {$status} {
 
 # Each input takes the slew that the constraints' driving cell gives it in the block's own
 # timing, because the model's checks do not depend on the slew at the pin.
-set slew_file $handoff/port_slack_$corner.csv
 set file [open $slew_file]
 set lines [split [string trim [read $file]] \n]
 close $file
@@ -75,10 +92,10 @@ read_parasitics
 
 # The model is renamed only once its constraints are written, so that make never takes a model
 # without them for finished.
-write_timing_model -library_name clb_$corner -cell_name clb $liberty.partial
+write_timing_model -library_name $library -cell_name clb $liberty.partial
 
 # model constraints
-set resolved $handoff/clb_func_$corner.resolved.sdc
+set resolved $handoff/clb_${mode}_$corner.resolved.sdc
 write_sdc -no_timestamp $resolved
 set file [open $resolved]
 set lines [split [read $file] \n]
@@ -178,7 +195,7 @@ foreach call $drivers {
 }
 
 set file [open $model_sdc w]
-puts $file "# Functional constraints for clb_$corner.lib, written by scripts/handoff_liberty.tcl"
+puts $file "# $title constraints for $library.lib, written by scripts/handoff_liberty.tcl"
 foreach clock {clk reg_clk} {
     set reference [dict get $references $clock]
     puts $file [format "# %s: port delays count from the clock pin plus %.1f ps early and %.1f ps late (%s)" \
@@ -187,5 +204,5 @@ foreach clock {clk reg_clk} {
 puts $file [join $output \n]
 close $file
 file rename -force $liberty.partial $liberty
-puts "timing model, corner $corner, $parasitics parasitics: $liberty"
-puts "model constraints, corner $corner: $slewed input slews, $shifted port delays shifted, $driven input drivers, $model_sdc"
+puts "timing model, corner $corner, mode $mode, $parasitics parasitics: $liberty"
+puts "model constraints, corner $corner, mode $mode: $slewed input slews, $shifted port delays shifted, $driven input drivers, $model_sdc"

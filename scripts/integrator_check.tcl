@@ -5,9 +5,25 @@ set handoff $::env(HANDOFF_DIR)
 set out $::env(CHECK_DIR)
 set tolerance $::env(CHECK_TOLERANCE_PS)
 set kit $::env(FLOW_HOME)/platforms/asap7
+
+# The functional views and results keep their names without the mode
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+switch -- $mode {
+    func {
+        set stem $corner
+        set model clb_$corner.lib
+    }
+    shift {
+        set stem shift_$corner
+        set model clb_shift_$corner.lib
+    }
+    default {error "MODE is $mode, not func or shift"}
+}
+set model_sdc clb_${mode}_$corner.sdc
+set slack_file port_slack_$stem.csv
 file mkdir $out
-set report_file $out/integrator_$corner.rpt
-set table_file $out/integrator_$corner.csv
+set report_file $out/integrator_$stem.rpt
+set table_file $out/integrator_$stem.csv
 file delete $report_file $table_file
 
 # SS is judged on setup and FF on hold
@@ -16,7 +32,7 @@ switch -- $corner {
     ff {set judged hold}
     default {error "CORNER is $corner, not ss or ff"}
 }
-foreach name [list clb.v clb.lef clb_$corner.lib clb_func_$corner.sdc port_slack_$corner.csv] {
+foreach name [list clb.v clb.lef $model $model_sdc $slack_file] {
     if {![file readable $handoff/$name]} {
         error "$handoff/$name is missing"
     }
@@ -68,7 +84,7 @@ foreach vt {L R SL} {
         read_liberty $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${kit_corner}_nldm_$suffix
     }
 }
-read_liberty $handoff/clb_$corner.lib
+read_liberty $handoff/$model
 read_verilog $top_file
 link_design clb_top
 
@@ -138,52 +154,66 @@ foreach query $queries {
         return $found
     }]
 }
-set status [catch {read_sdc $handoff/clb_func_$corner.sdc} message]
+set status [catch {read_sdc $handoff/$model_sdc} message]
 foreach query $queries {
     rename ::$query {}
     rename ::check_$query ::$query
 }
 if {$status} {
-    error "$handoff/clb_func_$corner.sdc: $message"
+    error "$handoff/$model_sdc: $message"
 }
 
 # The block's own slack at each port, from the routed block and its SPEF, with and without
-# the OCV derates
-set file [open $handoff/port_slack_$corner.csv]
+# the OCV derates. A port whose budget reaches no clocked register in this mode has none.
+set file [open $handoff/$slack_file]
 set lines [split [string trim [read $file]] \n]
 close $file
 if {[lindex $lines 0] ne "port,direction,setup_ps,hold_ps,setup_nominal_ps,hold_nominal_ps,slew_rise_ps,slew_fall_ps"} {
-    error "$handoff/port_slack_$corner.csv: unexpected header '[lindex $lines 0]'"
+    error "$handoff/$slack_file: unexpected header '[lindex $lines 0]'"
 }
 set block {}
+set untimed {}
 foreach line [lrange $lines 1 end] {
     set fields [split $line ,]
     lassign $fields name direction setup hold setup_nominal hold_nominal
     if {[llength $fields] != 8} {
-        error "$handoff/port_slack_$corner.csv: can't read '$line'"
+        error "$handoff/$slack_file: can't read '$line'"
     }
-    foreach value [list $setup $hold $setup_nominal $hold_nominal] {
+    set values [list $setup $hold $setup_nominal $hold_nominal]
+    if {$values eq {none none none none}} {
+        lappend untimed $name
+        continue
+    }
+    foreach value $values {
         if {![string is double -strict $value]} {
-            error "$handoff/port_slack_$corner.csv: can't read '$line'"
+            error "$handoff/$slack_file: can't read '$line'"
         }
     }
     dict set block $name [dict create setup $setup hold $hold setup_nominal $setup_nominal hold_nominal $hold_nominal]
 }
 if {![dict size $block]} {
-    error "$handoff/port_slack_$corner.csv lists no port"
+    error "$handoff/$slack_file lists no port with timing"
 }
 
 # Top slack at the same ports. The model carries no OCV inside the block, so a port passes when
 # its slack lies between the block's own and the block's without derates, each widened by the
 # tolerance.
+proc top_slack {name} {
+    set value [get_property [get_ports $name] [expr {$::judged eq "setup" ? "slack_max" : "slack_min"}]]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        return ""
+    }
+    return $value
+}
+
 set rows {}
 set missing {}
 set outside {}
 set groups {}
+set worst {}
 dict for {name figures} $block {
-    set port [get_ports $name]
-    set top_value [get_property $port [expr {$judged eq "setup" ? "slack_max" : "slack_min"}]]
-    if {![string is double -strict $top_value] || abs($top_value) > 1e6} {
+    set top_value [top_slack $name]
+    if {$top_value eq ""} {
         lappend missing $name
         continue
     }
@@ -192,6 +222,10 @@ dict for {name figures} $block {
     set band_low [expr {min($block_value, $nominal) - $tolerance}]
     set band_high [expr {max($block_value, $nominal) + $tolerance}]
     set off [expr {$top_value < $band_low || $top_value > $band_high}]
+    set deviation [expr {max($band_low - $top_value, $top_value - $band_high) + $tolerance}]
+    if {$worst eq "" || $deviation > [lindex $worst 0]} {
+        set worst [list $deviation $name]
+    }
     set difference [expr {$top_value - $block_value}]
     lappend rows [format "%s,%.2f,%.2f,%.2f,%.2f" $name $block_value $nominal $top_value $difference]
     if {$off} {
@@ -211,17 +245,26 @@ dict for {name figures} $block {
     }
 }
 
+# A port without timing in the block can't be compared, and one that the model times anyway
+# disagrees with the block
+set timed_at_top {}
+foreach name $untimed {
+    if {[top_slack $name] ne ""} {
+        lappend timed_at_top $name
+    }
+}
+
 set file [open $table_file w]
 puts $file "port,block_${judged}_ps,block_${judged}_nominal_ps,top_${judged}_ps,difference_ps"
 puts $file [join $rows \n]
 close $file
 
 set file [open $report_file w]
-puts $file "Integrator check, corner [string toupper $corner], $judged slack at the ports"
+puts $file "Integrator check, mode $mode, corner [string toupper $corner], $judged slack at the ports"
 puts $file ""
-puts $file "views       $handoff: clb.lef, clb_$corner.lib, clb.v (ports), clb_func_$corner.sdc"
+puts $file "views       $handoff: clb.lef, $model, clb.v (ports), $model_sdc"
 puts $file "kit         $kit: technology and cell LEF, cell Liberty at [string toupper $corner]"
-puts $file "block       port_slack_$corner.csv, the routed block with its SPEF"
+puts $file "block       $slack_file, the routed block with its SPEF"
 puts $file "tolerance   $tolerance ps outside the band from the block's slack to its slack without derates"
 puts $file ""
 puts $file "slack in ps, difference is top minus block"
@@ -237,10 +280,22 @@ puts $file "ports outside the band: [llength $outside]"
 foreach entry [lrange $outside 0 19] {
     puts $file [format "  %-24s block %8.1f without derates %8.1f top %8.1f" {*}$entry]
 }
+set largest [expr {$worst eq "" ? "none" : [format "%.1f ps (%s)" {*}$worst]}]
+puts $file "largest deviation from the band before the tolerance: $largest"
+if {[llength $untimed]} {
+    puts $file "ports without timing in the block: [llength $untimed] [lrange $untimed 0 9]"
+    puts $file "ports of those that the model times: [llength $timed_at_top] [lrange $timed_at_top 0 9]"
+}
 close $file
 
-set verdict [expr {[llength $missing] || [llength $outside] ? "FAIL" : "PASS"}]
-puts "integrator check, corner $corner, $judged: $verdict, [llength $rows] ports compared, [llength $missing] unconstrained, [llength $outside] outside the band by more than $tolerance ps, see $report_file"
+set verdict [expr {[llength $missing] || [llength $outside] || [llength $untimed] ? "FAIL" : "PASS"}]
+puts "integrator check, mode $mode, corner $corner, $judged: $verdict, [llength $rows] ports compared,\
+    [llength $missing] unconstrained, [llength $outside] outside the band by more than $tolerance ps,\
+    largest deviation $largest, see $report_file"
+if {[llength $untimed]} {
+    puts "integrator check, mode $mode, corner $corner: [llength $untimed] ports have a budget but no timing in the block,\
+        so the model can't be checked at them ([llength $timed_at_top] of them timed by the model), see port_clock_$stem.rpt"
+}
 if {$verdict eq "FAIL"} {
     exit 1
 }

@@ -1,4 +1,4 @@
-# Clock arrival at the port registers and slack at each port, final block, one corner
+# Clock arrival at the port registers and slack at each port, final block, one corner and mode
 
 source $::env(FLOW_LIB)/common.tcl
 
@@ -6,9 +6,21 @@ set corner $::env(CORNER)
 set database $::env(MEASURE_DB)
 set parasitics $::env(MEASURE_PARASITICS)
 set handoff $::env(HANDOFF_DIR)
-set table_file $handoff/port_clock_$corner.csv
-set slack_file $handoff/port_slack_$corner.csv
-set report_file $handoff/port_clock_$corner.rpt
+
+# The functional files keep their names without the mode. Shift holds scan_en at 1, as
+# sign-off and the hand-off constraints do, rather than timing it as the flow does.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+switch -- $mode {
+    func {set stem $corner}
+    shift {
+        set stem shift_$corner
+        set ::scan_enable_free 0
+    }
+    default {error "MODE is $mode, not func or shift"}
+}
+set table_file $handoff/port_clock_$stem.csv
+set slack_file $handoff/port_slack_$stem.csv
+set report_file $handoff/port_clock_$stem.rpt
 file delete $table_file $slack_file $report_file
 
 foreach lib [corner_libs [string toupper $corner]] {
@@ -31,7 +43,7 @@ proc read_parasitics {} {
     }
 }
 read_parasitics
-read_strict_sdc $constraint_files(func)
+read_strict_sdc $constraint_files($mode)
 read_parasitics
 if {$parasitics eq "extracted"} {
     set source "extracted from the layout ([file tail $::env(SPEF)])"
@@ -143,9 +155,13 @@ foreach end $ends {
     dict set budget_ports $name 1
 }
 
-# A port outside both sets must be held constant by the mode, or it is an open path
+# A port outside both sets must be held constant by the mode, or it is an open path. In
+# shift it is kept as a port without timing instead. With scan_en held at 1, OpenSTA disables
+# the ICG arc that carries the rising edge from CLK to GCLK (report_disabled_edges: constant
+# SE=1), so the gated registers capture and launch nothing. The integrator check fails on them.
 set asynchronous {}
 set constant {}
+set untimed {}
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     set name [get_full_name $port]
     if {[dict exists $budget_ports $name]} {
@@ -155,6 +171,8 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
         lappend asynchronous $name
     } elseif {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
         lappend constant $name
+    } elseif {$mode eq "shift"} {
+        lappend untimed $name
     } else {
         error "port $name reaches no clocked register, and no mode setting holds it"
     }
@@ -195,7 +213,7 @@ foreach clock {clk reg_clk} {
 # Reference of the port budgets: the register that the constraints name, as their resolved
 # form gives it. at_mean_arrival chose it nearest the mean when the constraints were read; asked
 # again now that the SPEF is read, it can name another register.
-set resolved $handoff/port_clock_$corner.resolved.sdc
+set resolved $handoff/port_clock_$stem.resolved.sdc
 write_sdc -no_timestamp $resolved
 set file [open $resolved]
 set resolved_lines [split [read $file] \n]
@@ -222,6 +240,20 @@ foreach clock {clk reg_clk} {
 
 # The block's own slack at each budgeted port, and the slew at each input, which the timing
 # model takes in place of the constraints' driving cell
+proc input_slews {port} {
+    if {[get_property $port direction] ne "input"} {
+        return {- -}
+    }
+    set pin [sta::get_port_pin $port]
+    set slews [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    foreach slew $slews {
+        if {![bounded $slew]} {
+            error "input [get_full_name $port] has no slew ($slews)"
+        }
+    }
+    return $slews
+}
+
 set figures {}
 foreach name $budget_ports {
     set port [get_ports $name]
@@ -231,17 +263,7 @@ foreach name $budget_ports {
         error "port $name has a budget but no slack ($setup, $hold)"
     }
     set direction [get_property $port direction]
-    set slews {- -}
-    if {$direction eq "input"} {
-        set pin [sta::get_port_pin $port]
-        set slews [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
-        foreach slew $slews {
-            if {![bounded $slew]} {
-                error "input $name has no slew ($slews)"
-            }
-        }
-    }
-    dict set figures $name [list $direction $setup $hold $slews]
+    dict set figures $name [list $direction $setup $hold [input_slews $port]]
 }
 
 # The same without OCV derates, which the timing model can't carry
@@ -273,6 +295,15 @@ foreach name [lsort -dictionary $budget_ports] {
     }
 }
 
+# Ports without timing keep their row, with no slack, so that the check can't pass over them
+set untimed_groups {}
+foreach name [lsort -dictionary $untimed] {
+    set port [get_ports $name]
+    lappend slack_rows [join [list $name [get_property $port direction] none none none none \
+        {*}[lmap slew [input_slews $port] {if {$slew eq "-"} {set slew} else {format %.2f $slew}}]] ,]
+    dict incr untimed_groups [regsub {\[\d+\]$} $name {}]
+}
+
 set file [open $table_file w]
 puts $file "clock,corner,mean_ps,min_ps,max_ps,registers"
 puts $file [join $rows \n]
@@ -284,11 +315,28 @@ puts $file [join $slack_rows \n]
 close $file
 
 set file [open $report_file w]
-puts $file "Clock arrival at the port registers, corner [string toupper $corner], mode func"
+puts $file "Clock arrival at the port registers, corner [string toupper $corner], mode $mode"
 puts $file ""
 puts $file "database    $database"
 puts $file "parasitics  $source"
 puts $file "ports       [llength $budget_ports] with a budget, asynchronous [join $asynchronous { }], constant [join $constant { }]"
+if {$mode ne "func"} {
+    set unclocked 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        incr unclocked [expr {![bounded [get_property $pin arrival_max_rise]]}]
+    }
+    puts $file "untimed     [llength $untimed] ports reach no register that a rising clock edge reaches in this mode:"
+    puts $file "            [join [lmap {group count} $untimed_groups {string cat $group " " $count}] {, }]"
+    puts $file "unclocked   $unclocked register clock pins get no rising edge in this mode"
+    set gate_outputs [get_pins -quiet */GCLK]
+    set falling_only 0
+    foreach pin $gate_outputs {
+        if {![bounded [get_property $pin arrival_max_rise]] && [bounded [get_property $pin arrival_max_fall]]} {
+            incr falling_only
+        }
+    }
+    puts $file "            $falling_only of [llength $gate_outputs] clock gate outputs (GCLK) pass only the falling edge"
+}
 set gate_masters {}
 foreach {name pin} $gate_pins {
     dict incr gate_masters [get_property [$pin instance] ref_name]
@@ -324,4 +372,4 @@ dict for {group kinds} $worst {
 }
 close $file
 
-puts "port clock, corner $corner: [join $rows {; }], see $report_file"
+puts "port clock, corner $corner, mode $mode: [join $rows {; }], [llength $untimed] ports without timing, see $report_file"

@@ -21,7 +21,7 @@ CLOCK_BUFFERS = re.compile(r"^(BUF|INV|CKINV|CKBUF|HB)")
 REGISTERS = re.compile(r"^(SDF|DFF|ASYNC)")
 LINK_STATE = re.compile(r"^link_state\[(\d)\]\$")
 LINK_RUN = 2
-ROUTED_STAGES = ("5_2_route", "5_3_eco", "6_final")
+ROUTED_STAGES = ("5_2_route", "5_3_eco", "5_4_swap", "6_final")
 CORNERS = {"TT": "TT, 0.70 V, 25 C", "SS": "SS, 0.63 V, 100 C", "FF": "FF, 0.77 V, 0 C"}
 
 
@@ -244,6 +244,10 @@ def main():
     parser.add_argument("--min-annotated", type=float, default=0.99)
     parser.add_argument("--min-full-rate", type=float, default=0.99)
     parser.add_argument("--max-bare-nets", type=float, default=0.01)
+    parser.add_argument("--baseline-full", type=float, help="full-load power of the baseline, mW")
+    parser.add_argument("--baseline-idle", type=float, help="idle power of the baseline, mW")
+    parser.add_argument("--full-share", type=float, default=0.90,
+                        help="full-load power may be at most this share of the baseline's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -326,6 +330,13 @@ def main():
     misses = []
     if ratio > args.limit:
         misses.append(f"ratio {ratio:.3f} is above the limit of {args.limit:.2f}")
+    # the baselines are given to three decimals, so the figures are compared at that precision
+    full_mw, idle_mw = round(full["total"] * 1e3, 3), round(idle["total"] * 1e3, 3)
+    if args.baseline_full is not None and full_mw > args.full_share * args.baseline_full:
+        misses.append(f"full load {full_mw:.3f} mW is above {args.full_share:.0%} of the baseline's "
+                      f"{args.baseline_full:.3f} mW ({args.full_share * args.baseline_full:.3f} mW)")
+    if args.baseline_idle is not None and idle_mw > args.baseline_idle:
+        misses.append(f"idle {idle_mw:.3f} mW is above the baseline's {args.baseline_idle:.3f} mW")
     verdict = "FAIL" if failures else "MISS" if misses else "PASS"
 
     # power table
@@ -364,6 +375,11 @@ def main():
     lines.append(f"idle mW           {idle['total'] * 1e3:.3f}")
     lines.append(f"full mW           {full['total'] * 1e3:.3f}")
     lines.append(f"ratio             {ratio:.3f} (limit {args.limit:.2f})")
+    if args.baseline_full is not None:
+        lines.append(f"full, baseline    {args.baseline_full:.3f} mW, now {full_mw / args.baseline_full:.1%} "
+                     f"(at most {args.full_share:.0%})")
+    if args.baseline_idle is not None:
+        lines.append(f"idle, baseline    {args.baseline_idle:.3f} mW, now {idle_mw / args.baseline_idle:.1%} (at most 100%)")
     lines.append("")
 
     # windows

@@ -323,10 +323,24 @@ def percent(ratio):
 
 
 def shown(path, root):
-    if not os.path.isabs(path):
-        return path
-    relative = os.path.relpath(path, root)
-    return path if relative.startswith("..") else relative
+    """A file's path from the root of its repository, so that the report names no folder of the
+    build machine. A file outside this checkout is named from the root of the clone that holds
+    it (a release clone's build folder), or from its build folder when no clone holds it."""
+    path = os.path.abspath(path)
+    top = os.path.abspath(root)
+    if os.path.commonpath([path, top]) == top:
+        return os.path.relpath(path, top)
+    folder = os.path.dirname(path)
+    while folder != os.path.dirname(folder):
+        if os.path.exists(os.path.join(folder, ".git")):
+            return os.path.relpath(path, folder)
+        folder = os.path.dirname(folder)
+    parts = path.split(os.sep)
+    if "build" not in parts:
+        raise ReportError(f"{path} lies in no repository and no build folder, so it can't be named "
+                          "without the machine's own path")
+    start = len(parts) - 1 - parts[::-1].index("build")
+    return os.path.join(*parts[start:])
 
 
 def main():

@@ -15,6 +15,15 @@ start = "build/release-1.0/clb/2_1_floorplan.odb"
 keep = ["pins", "pin_order", "outline"]
 reason = "release 1.1 moves macros and cells inside the block and leaves its boundary as released"
 
+# Power recovery of release 1.3. In release 1.2's sign-off run the workload drew 127.97 mW,
+# of which 15.85 mW in standard cells and 5.16 mW in the clock group (tree buffers and clock
+# gates). The planned build takes about 28% off that group (smaller and fewer cluster and leaf
+# drivers, measured at the clock-tree stage) and a little off the registers by threshold
+# voltage, about 1.5 mW in this window, so the block must come to 126.5 mW at most.
+[[goal]]
+figure = "power_mw"
+max = 126.5
+
 # modes
 [[mode]]
 name = "func"

@@ -59,11 +59,13 @@ set cts_leaf_gate ICGx5_ASAP7_75t_SL
 set cts_port_buffer BUFx12f_ASAP7_75t_SL
 set cts_leaf_buffer BUFx6f_ASAP7_75t_SL
 set cts_leaf_sinks 16
-set cts_leaf_span 20
+set cts_leaf_span 28
 set cts_delay_buffer BUFx4f_ASAP7_75t_L
 set cts_delay_buffer_ps 25
 set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
-set cts_cluster_buffer BUFx12f_ASAP7_75t_SL
+# A cluster buffer drives a few leaf cells within 20 um. A BUFx4f does that for a third of
+# a BUFx12f's internal power, and its lighter input pin also narrowed the skew.
+set cts_cluster_buffer BUFx4f_ASAP7_75t_SL
 set cts_cluster_size 8
 set cts_cluster_diameter 20
 
@@ -72,3 +74,9 @@ set setup_margin_ps 20
 set slew_margin_percent 15
 set hold_margin_ps 10
 set hold_buffer_percent 25
+
+# power recovery on the routed block
+# The flow's extraction reads setup about 4 ps better than sign-off's, and sign-off must
+# keep 10 ps.
+set recover_slack_ps 60
+set recover_setup_floor_ps 18
