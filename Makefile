@@ -87,7 +87,8 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 	$(OPENROAD) -log $(BUILD)/5_2_route.log flow/lib/detail_route.tcl
 
 $(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(DESIGN)/eco.tcl -- $(NUM_THREADS)
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/eco.tcl flow/lib/eco_route.py flow/lib/eco_route.tcl flow/lib/extract.tcl \
+	    flow/$(DESIGN)/eco.tcl -- $(NUM_THREADS)
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/$(DESIGN)/eco.tcl
 
@@ -203,7 +204,7 @@ ci-flow: place
 # fail there.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = scan-sim scan-sim-fails reset-x reset-x-fails measure measure-check measure-fails \
-             power-ratio power-ratio-fails
+             power-ratio power-ratio-fails power-breakdown power-breakdown-fails clock-detours clock-detours-fails
 signoff: finish $(REFERENCE_FLOORPLAN)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \

@@ -143,3 +143,19 @@ ifneq ($(FINAL_PARASITICS),extracted)
 endif
 
 .NOTPARALLEL: measure measure-check measure-fails handoff
+
+# Clock nets that global routing leaves far longer than their pins' span. The same check
+# with every net held to its half-perimeter must fail.
+CLOCK_DETOUR_DB ?= $(BUILD)/5_1_global_route.odb
+CLOCK_DETOUR_RUN = DETOUR_DB=$(CLOCK_DETOUR_DB) $(PHYSICAL_RUN) scripts/clock_detours.tcl
+.PHONY: clock-detours clock-detours-fails
+clock-detours:
+	@mkdir -p $(MEASURE_DIR)
+	DETOUR_REPORT=$(MEASURE_DIR)/clock_detours.rpt $(CLOCK_DETOUR_RUN) -log $(MEASURE_DIR)/clock_detours.log
+clock-detours-fails:
+	@mkdir -p $(MEASURE_DIR)
+	@if DETOUR_REPORT=$(MEASURE_DIR)/clock_detours_fails.rpt DETOUR_RATIO=1.0 DETOUR_EXCESS_UM=0 \
+	    $(CLOCK_DETOUR_RUN) > $(MEASURE_DIR)/clock_detours_fails.log 2>&1; then \
+	    echo "clock_detours.tcl passed with no room over the half-perimeter"; exit 1; fi
+	@grep -q "clock nets detour" $(MEASURE_DIR)/clock_detours_fails.log
+	@echo "clock_detours.tcl failed as it should, see $(MEASURE_DIR)/clock_detours_fails.rpt"

@@ -1,6 +1,7 @@
 # Route an ECO's nets alone, with every other wire of the block held where it is.
 #
 #   openroad -python eco_route.py hold PLACED.odb SCRATCH.odb NETS
+#   openroad -python eco_route.py blocking PLACED.odb DRC_REPORT NETS OUT_NETS
 #   openroad -python eco_route.py splice PLACED.odb ROUTED_SCRATCH.odb OUT.odb NETS
 #   openroad -python eco_route.py compare START.odb FINAL.odb REPORT
 #
@@ -9,6 +10,7 @@
 # routing obstruction of its exact shape, and its net is taken out. Once the scratch copy
 # is routed, the ECO's wires are copied back into the edited database.
 
+import re
 import sys
 
 import odb
@@ -136,7 +138,15 @@ def hold(placed_path, scratch_path, nets_path):
             odb.dbObstruction_create(block, layer, x1, y1, x2, y2)
         count += len(shapes)
         odb.dbNet_destroy(net)
-    print(f"eco_route: {len(held)} nets held as {count} obstructions, {len(routed)} nets left to route")
+    # A net freed to clear a blocked pin still has its old wires, which go before the route
+    cleared = 0
+    for name in routed:
+        wire = block.findNet(name).getWire()
+        if wire is not None:
+            odb.dbWire_destroy(wire)
+            cleared += 1
+    print(f"eco_route: {len(held)} nets held as {count} obstructions, {len(routed)} nets left to route,"
+          f" {cleared} of them with old wires cleared")
     odb.write_db(db, scratch_path)
 
 
@@ -144,13 +154,15 @@ def splice(placed_path, scratch_path, out_path, nets_path):
     db, block = read(placed_path)
     _, scratch = read(scratch_path)
     tech = db.getTech()
+    replaced = 0
     for name in sorted(net_names(nets_path)):
         source = scratch.findNet(name).getWire()
         target = block.findNet(name)
         if source is None:
             raise RuntimeError(f"{name} was not routed")
         if target.getWire() is not None:
-            raise RuntimeError(f"{name} still has wires in {placed_path}")
+            odb.dbWire_destroy(target.getWire())
+            replaced += 1
         patches = iter(raw_rects(source))
         decoder = odb.dbWireDecoder()
         decoder.begin(source)
@@ -181,7 +193,7 @@ def splice(placed_path, scratch_path, out_path, nets_path):
             elif op == odb.dbWireDecoder.VIA:
                 via = block.findVia(decoder.getVia().getName())
                 if via is None:
-                    raise RuntimeError(f"{name}: generated via {decoder.getVia().getName()} is not in the block")
+                    via = copy_via(decoder.getVia(), block, tech)
                 junctions[decoder.getJunctionId()] = encoder.addVia(via)
                 shapes += 1
             elif op == odb.dbWireDecoder.RECT:
@@ -196,7 +208,54 @@ def splice(placed_path, scratch_path, out_path, nets_path):
                 raise RuntimeError(f"{name}: wire opcode {op} is not copied")
         encoder.end()
         print(f"eco_route: {name} copied, {shapes} vias and patches")
+    print(f"eco_route: {replaced} nets had wires, replaced")
     odb.write_db(db, out_path)
+
+
+def copy_via(source, block, tech):
+    """A via that the router generated in the scratch copy, drawn again in the block."""
+    via = odb.dbVia_create(block, source.getName())
+    for box in source.getBoxes():
+        odb.dbBox_create(via, tech.findLayer(box.getTechLayer().getName()),
+                         box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    print(f"eco_route: via {source.getName()} copied")
+    return via
+
+
+def blocking(placed_path, report_path, nets_path, out_path):
+    """Held signal nets at the violations that a route of the scratch copy left: the nets of
+    the pins that the report names, and the nets with a wire at a violation on its layer."""
+    db, block = read(placed_path)
+    given = net_names(nets_path)
+    routed = set(given)
+    dbu = block.getDbUnitsPerMicron()
+    reach = dbu // 20
+    markers = []
+    with open(report_path) as report:
+        text = report.read()
+    for sources, x1, y1, x2, y2, layer in re.findall(
+            r"srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", text):
+        box = [round(float(value) * dbu) for value in (x1, y1, x2, y2)]
+        markers.append((layer, box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach))
+        for inst_name, pin in re.findall(r"iterm:(\S+)/(\S+)", sources):
+            net = block.findInst(inst_name).findITerm(pin).getNet()
+            if net is not None and net.getName() not in routed and net.getSigType() != "CLOCK":
+                print(f"eco_route: {net.getName()} freed, pin {inst_name}/{pin} at a {layer} violation")
+                routed.add(net.getName())
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND", "CLOCK") or net.getName() in routed or net.getWire() is None:
+            continue
+        for layer, x1, y1, x2, y2 in wire_shapes(net.getWire()):
+            if any(layer.getName() == name and x1 <= b2 and b1 <= x2 and y1 <= c2 and c1 <= y2
+                   for name, b1, c1, b2, c2 in markers):
+                print(f"eco_route: {net.getName()} freed, wire on {layer.getName()} at a violation")
+                routed.add(net.getName())
+                break
+    with open(out_path, "w") as names:
+        names.write("\n".join(sorted(routed)) + "\n")
+    print(f"eco_route: {len(markers)} violations, {len(routed - given)} held nets freed")
+    if routed == given:
+        raise RuntimeError("no held net at the violations")
 
 
 def wire_data(wire):
@@ -229,6 +288,8 @@ def compare(start_path, final_path, report_path):
     for net in final.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
+        if net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+            lines.append(f"net_without_wires {net.getName()}")
         before = nets.get(net.getName())
         if before is None:
             lines.append(f"net_added {net.getName()}")
@@ -236,7 +297,8 @@ def compare(start_path, final_path, report_path):
             lines.append(f"net_rerouted {net.getName()}")
     with open(report_path, "w") as report:
         report.write("\n".join(lines) + "\n")
-    for kind in ("cell_added", "cell_removed", "cell_resized", "cell_moved", "net_added", "net_rerouted"):
+    for kind in ("cell_added", "cell_removed", "cell_resized", "cell_moved", "net_added", "net_rerouted",
+                 "net_without_wires"):
         print(f"eco_route: {sum(line.startswith(kind + ' ') for line in lines)} {kind}")
 
 
@@ -246,6 +308,8 @@ if __name__ == "__main__":
         hold(*paths)
     elif mode == "splice":
         splice(*paths)
+    elif mode == "blocking":
+        blocking(*paths)
     elif mode == "compare":
         compare(*paths)
     else:

@@ -56,6 +56,15 @@ router that routes a few nets with every other wire held, stays in the flow.
 `signoff/clb.toml` runs the bench, mutants and coverage on these files. A
 block built from them is a new build and has not been signed off.
 
+Synthesis of these sources gives 28,534 cells, the netlist that release 1.2's
+patched copy gave, byte for byte. Release 1.1's RTL gave 28,520. The one-line
+change in the receive checker makes ABC map the whole netlist afresh: about
+440 cells change type across the block (for example 245 more OA21 and 131
+fewer OA22), with 14 more cells in all. Sign-off's `logic_cells` counts the
+synthesized cells less buffers and tie cells, and ABC's buffers fell from
+1,934 to 1,924, so that figure rose by 24 (26,584 to 26,608) while the
+routed ECO block of release 1.2 gained one cell.
+
 ## Release 1.2
 
 Release 1.2 is release 1.1 with ECO 1: `SEQ_ERRORS` counts a frame dropped
