@@ -29,7 +29,18 @@ if {$setup >= 0 && $hold >= 0 && $slew >= $slew_floor} {
     exit
 }
 
+# The touched nets alone (ECO_ROUTE=touched) or the whole block on fresh guides (block). On
+# release 1.3's block a round of 537 new cells left 1,279 nets to route, and the scratch copy's
+# route grew past 46 GB and was stopped by the kernel, so the whole block is the default.
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "block"}]
+if {$route_mode ni {block touched}} {
+    error "eco: unknown ECO_ROUTE $route_mode"
+}
+
 eco_begin
+if {$route_mode eq "block"} {
+    global_route -start_incremental
+}
 repair_design -slew_margin $slew_margin_percent
 repair_timing -setup -setup_margin $setup_margin_ps -verbose
 unset_dont_use $kit_hold_cells
@@ -38,12 +49,41 @@ set_dont_use $kit_hold_cells
 set changes [eco_end 5_3_eco]
 save_stage 5_3_eco_placed
 
-# touched nets routed alone and spliced back, then extracted in a session of their own
+if {$route_mode eq "block"} {
+    # every signal wire goes, and the router redoes the block on its guides
+    global_route -end_incremental
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: $cleared wires cleared for the route of the whole block"
+    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+        error "eco: the route left $violations violations, see $out/eco_drc.rpt"
+    }
+    global_connect
+    save_stage 5_3_eco
+    set eco_route_attempts 1
+    set eco_route_violations 0
+    set record [open $out/5_3_eco.routed_nets w]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            puts $record [$net getName]
+        }
+    }
+    close $record
+} else {
+    # touched nets routed alone and spliced back
+    eco_route 5_3_eco
+}
 set started [clock seconds]
-eco_route 5_3_eco
 set ::env(STAGE) 5_3_eco
 exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) $::env(FLOW_LIB)/extract.tcl >@ stdout 2>@ stderr
-puts "eco: touched nets routed, spliced and extracted in [expr {[clock seconds] - $started}] s"
+puts "eco: extracted in [expr {[clock seconds] - $started}] s"
 
 # Every net outside the route list must keep its wires exactly
 exec openroad -python -no_init -no_splash -exit $::env(FLOW_LIB)/eco_route.py compare \
@@ -63,12 +103,13 @@ foreach line [split [string trim [read [open $out/5_3_eco.compare.rpt]]] \n] {
 }
 
 set record [open $out/5_3_eco.changes.rpt w]
+puts $record "route_mode $route_mode"
 foreach kind {added resized moved removed} {
     puts $record "cells_$kind [dict get $changes $kind]"
 }
 puts $record "cells_locked [dict get $changes locked]"
 puts $record "nets_touched [dict get $changes nets_touched]"
-puts $record "nets_freed [expr {[dict size $routed] - [dict get $changes nets_touched]}]"
+puts $record "nets_freed [expr {$route_mode eq "block" ? 0 : [dict size $routed] - [dict get $changes nets_touched]}]"
 puts $record "nets_routed [dict size $routed]"
 puts $record "nets_rerouted [dict get $found net_rerouted]"
 puts $record "nets_rerouted_outside_list [llength $outside]"
