@@ -228,3 +228,42 @@ E7   The gate's nets are routed with every other wire held medium   obstructions
      not see.                                                                                                         other net's wire identical to
                                                                                                                       release 1.1's)
 ==== ===================================================== ======== ================================================= ===============================
+
+Power recovery, release 1.3
+---------------------------
+
+Release 1.3 draws less power in the clock tree and in the registers: smaller
+cluster buffers, leaf groups of the synthesis clock gates that reach further,
+and registers and buffers with setup slack moved from LVT to RVT on the
+routed block (``runs/power_1.rst``). No RTL changed. The cases below were
+read against those changes before the release run.
+
+==== ===================================================== ======== ================================================= ===============================
+id   failing case                                          severity fix                                               covered by
+==== ===================================================== ======== ================================================= ===============================
+P1   A gated register whose enable misses a load: a leaf   high     a clone copies CLK, ENA and SE from its gate, and sign-off ``equiv`` and
+     clone of a synthesis gate wired to another enable,             its flops are a subset of that gate's own sinks,  ``gatesim`` (all bench runs on
+     or a flop hung on a clone of another gate, drops or            split by place only                               the final netlist); ``make
+     repeats a load.                                                                                                  scan-sim``
+P2   The gate enables through reset and through the        medium   none needed: the clones take the enable nets that sign-off ``gatesim`` (``test=
+     link's mode changes: a clone whose enable settles              synthesis gave, and the gate latches them on the  resets``, ``test=linkloss`` and
+     later than its gate's passes a glitch or a lost                low clock phase as before; the clones stand       ``test=review`` on the final
+     edge.                                                          within 28 um of their flops                       netlist); sign-off ``slack``
+                                                                                                                      (gate enable checks)
+P3   Scan shift through the new gates: a clone whose SE    high     the SE pin of every clone is wired as its gate's, ``make scan-sim`` (every chain
+     is left low stops the shift in its flops.                      to scan_en                                        flushed on the final database)
+P4   Hold at FF where hold buffers went and cells turned   medium   the swap stage keeps hold at its floor while it   sign-off ``slack`` at FF in both
+     RVT: slower cells help hold, but the leaf balance              swaps, and the leaf balance now reads the FF      modes; swap stage log
+     makes some leaves later, which can cost hold on                arrival as well as the SS one
+     paths out of them.
+P5   IR drop with the new current map: the tree's drivers  low      none needed: smaller drivers draw less current    sign-off ``ir``
+     draw less, but the recovered registers move current            at the same places
+     nowhere, so only the total changes.
+P6   The idle window's gating: a clone that stays open     medium   the branch gates and the synthesis gates are as   ``make power-ratio`` (gates open
+     in idle, or a free leaf that clocks a gated                    before, and the clones follow their gates         in idle, idle at most the
+     register, raises idle power.                                                                                     baseline's)
+P7   The Vt recovery reads slack from the flow's own       medium   the recovery stops at 18 ps of setup in the       sign-off ``slack`` (at least 10
+     extraction, which reads setup about 4 ps better than           flow's extraction, and takes back swaps on any    ps at SS, 1% of the period)
+     sign-off's, so a swap could leave sign-off's setup             path below it
+     under its floor.
+==== ===================================================== ======== ================================================= ===============================
