@@ -267,3 +267,10 @@ P7   The Vt recovery reads slack from the flow's own       medium   the recovery
      sign-off's, so a swap could leave sign-off's setup             path below it
      under its floor.
 ==== ===================================================== ======== ================================================= ===============================
+
+In run release-7 the candidate passed sign-off's ``equiv`` (6 of 6),
+``gatesim`` (24 of 24), ``slack`` (hold +10.2 ps at FF in both modes, setup
++15.6 ps at SS) and ``ir`` (2.01% on VDD, 2.77% on VSS), and ``make
+scan-sim`` shifted all 17 chains (8,227 flops). ``make power-ratio`` found
+none of the 783 gates below the branch gates open in idle, and idle power fell
+from 2.537 to 2.038 mW (``runs/release_7.rst``).

@@ -69,6 +69,36 @@ eco1-3       3988f63        ECO, GDS     +18.8    0        +3.6      0          
 release-5    3988f63        clean        +18.8    0        +3.6      0          0        6,329      ``release_5.rst``
                             clone, GDS,
                             ECO 1
+power-base   24c8eef        routed,      -        -        -         -          -        -          ``power_1.rst``
+                            power only
+power-t1     uncommitted    clock tree   +0.8     -        +7.7      not run    not run  see record ``power_1.rst``
+power-t1b    uncommitted    clock tree   +0.6     -        +5.7      not run    not run  see record ``power_1.rst``
+power-t2     uncommitted    clock tree   +7.0     -        +9.2      not run    not run  see record ``power_1.rst``
+power-t3     uncommitted    clock tree   -1.8     -        +2.6      not run    not run  see record ``power_1.rst``
+power-t4     uncommitted    clock tree   -1.0     -        +6.5      not run    not run  see record ``power_1.rst``
+power-vt     uncommitted    swap stage   +15.7    -        +9.8      0          0        see record ``power_1.rst``
+                            on release
+                            1.1's block
+eco-round-1  uncommitted    ECO round    +10.3    0        +6.3      0          0        see record ``eco_round.rst``
+                            on release
+                            1.1's block
+detour-1     uncommitted    global route +2.6     0        +10.0     0          not run  see record ``clock_detour.rst``
+                            on release
+                            1.1's block
+power-wb1    795fe86        routed; ECO  -96.4    -        -30.2     0          0        see record ``release_7.rst``
+                            round
+                            stopped
+                            (memory)
+release-6    f7f67e3        clean clone, -        -        -         -          not run  -          ``release_7.rst``
+                            stopped at
+                            global route
+release-7    e771802        clean        +15.6    0        +10.2     0          0        6,231      ``release_7.rst``
+                            clone, GDS
+                            (PASS; own
+                            power and
+                            integrator
+                            checks
+                            MISS)
 ============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
 
 Timing in the cts-1 and route-1 rows is the flow's own (placement estimates,
@@ -86,6 +116,15 @@ of release 1.1 were judged at placement and global route in
 cells held in place in ``port_hold.rst`` (runs port-hold-1, release-3 and
 port-hold-2). ECO 1 of release 1.2 is recorded in ``eco_1.rst`` (runs eco1-1
 to eco1-3, in the working build) and its release run in ``release_5.rst``.
+The power recovery's baseline, plan and trials are in ``power_1.rst`` (runs
+power-base, power-t1 to power-t4 and power-vt), the ECO round that routes
+only its own nets in ``eco_round.rst``, the clock-net detour at global route
+in ``clock_detour.rst``, the integrator check in the shift mode in
+``integration_3.rst`` (run integration-3, on release 1.2's database), and
+the release 1.3 candidate in ``release_7.rst`` (runs power-wb1, release-6 and
+release-7). The power-t rows give the clock-tree stage's own timing on
+placement estimates, and the power-vt, eco-round-1 and detour-1 rows the
+flow's own extraction.
 
 The layout pictures are ``clb_place.png`` and ``clb_place_small.png`` (placed)
 and ``clb_route.png`` and ``clb_route_small.png`` (routed, M6 and M7 only),

@@ -142,7 +142,7 @@ power-t2  power-t1b, leaf groups of 24 within 23.743  1.810   89.4 / 69.4  320.0
           buffers
 power-t3  power-t1b, LVT cluster buffers,     24.842  2.082   76.6 / 55.6  315.1 / 216.7 -1.8 / +2.6  729 / 220
           BUFx6f on the SRAM clock pins
-power-t4  power-t1b, leaf groups of 24 within T4FULL  T4IDLE  89.1 / 68.7  317.0 / 217.3 -1.0 / +6.5  583 / 194
+power-t4  power-t1b, leaf groups of 24 within 23.919  1.881   89.1 / 68.7  317.0 / 217.3 -1.0 / +6.5  583 / 194
           32 um, LVT cluster buffers
 ========= =================================== ======= ======= ============ ============= ============ =========
 
@@ -150,9 +150,9 @@ Setup and hold are the clock-tree stage's own figures on placement estimates.
 The smaller cluster buffer both saved power and narrowed the skew, since the
 tree above it sees a lighter load. Grouping leaves within 28 um instead of
 20 um took 240 gate clones out for another 0.9 mW. Larger groups (24 flops
-within 32 um) saved 1.2 mW more but left the transmit staging's fullest
-leaves 89 ps after the earliest flop at SS, with SLVT gates as well as LVT
-ones (power-t2 and power-t4), so they fail the skew floor. LVT cluster
+within 32 um) saved 1.0 to 1.2 mW more but left the transmit staging's
+fullest leaves 89 ps after the earliest flop at SS, with SLVT gates as well
+as LVT ones (power-t2 and power-t4), so they fail the skew floor. LVT cluster
 buffers and a smaller SRAM clock buffer saved 0.08 mW and cost 6 ps of
 skew (power-t3). The build takes power-t1b's settings.
 
@@ -174,3 +174,18 @@ idle                         2.537 mW       2.469 mW
 
 Together, the clock-tree stage's 8.7% and the recovery's 1.9% come to about
 10.5%, which leaves little margin over the 10% goal.
+
+Outcome
+-------
+
+The build with power-t1b's settings and the Vt recovery came to 24.552 mW
+at full load in run release-7, 90.4% of the baseline, and missed the 90% goal
+by 0.12 mW (``release_7.rst``). The tree's buffers gave 2.06 mW, about the
+plan's estimate for the cluster buffers, but the clock-gate clones gave only
+0.05 mW of the 0.3 to 0.5 mW expected, because each remaining clone drives
+more flops and its output net carries their load. The Vt recovery gave 0.35
+mW on registers, inside the plan's range. Sign-off's ``power_mw`` goal was met
+(126.34 mW against 126.5). This is one full build. The trials power-t2 and
+power-t4 would have passed the power goal at the clock-tree stage but failed
+the skew floor, and a further build with the SLVT logic off the clock tree
+in the recovery has not been run.

@@ -16,18 +16,18 @@ transmit half with the DAT staging macros beside them, and the ten receive
 queues in two rows in the north-west. Along the north and south edges the
 macros stand back from the pins by the port strips, the bands of rows in which
 every port register sits beside its pin. The PHY is on the south edge and the
-mesh on the north edge. Drawn by `make floorplan-picture
-FLOORPLAN_DEF=build/eco1/6_final.def`.
+mesh on the north edge. Drawn by `make floorplan-picture` from the final DEF
+of run release-5's ECO database.
 
 ## Releases
 
 Releases are named by commit; the repository carries no tags. A release is
-rebuilt from its own commit: check out the commit in the table (for 1.0 to
-1.2) in a fresh clone with an empty `build/`, and run `make signoff
-NUM_THREADS=8` there; for 1.2 that commit's `make signoff` rebuilds 1.1 and
-then applies ECO 1 to it. The present sources are not any of these releases:
-they hold ECO 1 in the RTL, the reference model and the bench (below), and
-`make` builds a new block from them.
+rebuilt from its own commit: check out the commit in the table in a fresh
+clone with an empty `build/`, and run `make signoff NUM_THREADS=8` there. For
+1.2 that commit's `make signoff` rebuilds 1.1 and then applies ECO 1 to it.
+The present sources are not any of these releases. They hold ECO 1 in the
+RTL, the reference model and the bench, and the power recovery of the
+release 1.3 candidate below, which is not released.
 
 | release | commit | run | what changed |
 |---|---|---|---|
@@ -46,24 +46,54 @@ never signed off. A second run (`release-3`) stopped at fill
 The design counts as signed off only when `signoff run` gives SIGNOFF PASS
 and every one of the project's own checks passes.
 
-## Sources after release 1.2
+## Release 1.3 candidate
 
-ECO 1 is folded into the sources: `rtl/clb_rx_check.sv`, `model/` and `tb/`
-carry the change that release 1.2 applied as a patch to a copy, so `tb/` is
-release 1.2's bench. The patch, the netlist edit and the ECO's own sign-off
-configuration left the tree with this change; `flow/lib/eco_route.py`, the
-router that routes a few nets with every other wire held, stays in the flow.
-`signoff/clb.toml` runs the bench, mutants and coverage on these files. A
-block built from them is a new build and has not been signed off.
+The present sources build the same function as release 1.2, with the same
+outline, pins and pin order, for less power. The RTL, reference model and
+bench hold ECO 1 directly, so `tb/` is release 1.2's bench. Synthesis gives
+28,534 cells, byte for byte the netlist of release 1.2's patched copy.
+Release 1.1's RTL gave 28,520: the one-line change in the receive checker
+makes ABC map the netlist afresh, about 440 cells change type (for example
+245 more OA21 and 131 fewer OA22), and 14 more cells come out in all.
+Sign-off's `logic_cells` counts the synthesized cells less buffers and tie
+cells, and ABC's buffers fell from 1,934 to 1,924, so that figure rose by 24
+in release-5 while the routed ECO block gained one cell.
 
-Synthesis of these sources gives 28,534 cells, the netlist that release 1.2's
-patched copy gave, byte for byte. Release 1.1's RTL gave 28,520. The one-line
-change in the receive checker makes ABC map the whole netlist afresh: about
-440 cells change type across the block (for example 245 more OA21 and 131
-fewer OA22), with 14 more cells in all. Sign-off's `logic_cells` counts the
-synthesized cells less buffers and tie cells, and ABC's buffers fell from
-1,934 to 1,924, so that figure rose by 24 (26,584 to 26,608) while the
-routed ECO block of release 1.2 gained one cell.
+The power plan came from a breakdown of release 1.2's routed block by group
+(`make power-breakdown`, `runs/power_1.rst`). The clock network drew 46% of
+the standard cells' 27.146 mW at full load, and 232 cluster buffers of the
+BUFx12f size, each driving four or five leaf cells, drew 3.66 mW of it. The
+build takes BUFx4f cluster buffers and groups the leaf clones of the
+synthesis clock gates within 28 um instead of 20 um. On the routed block it
+moves registers and buffers whose every pin has 60 ps of setup slack from
+LVT to RVT, and balances the clock leaves by Vt at SS and FF together.
+Global route now routes every clock net again once the overflow is settled,
+which removed the clock-net detours (`runs/clock_detour.rst`).
+
+Run `release-7` built commit e771802 in a fresh clone (`runs/release_7.rst`).
+Sign-off gave **SIGNOFF PASS** with 28 checks, and its `power_mw` goal
+(at most 126.5 mW) read 126.34 mW against release 1.2's 127.97 mW. Two of
+the project's own checks failed, so `make signoff` exited with status 2 after
+112 min and the build is **not released**:
+
+* Full load came to 24.552 mW, 90.4% of release 1.2's 27.146 mW, against a
+  goal of at most 90% (idle 2.038 mW, 80.3% of release 1.2's, ratio 0.083).
+* The integrator check put `reg_ack` 11.3 ps outside its band at FF, 1.3 ps
+  beyond the 10 ps tolerance (6.9 ps in release 1.2).
+
+| figure | release 1.2 (run release-5) | candidate (run release-7) | floor or limit |
+|---|---|---|---|
+| standard cells at full load, TT | 27.146 mW | 24.552 mW (-9.6%) | at most 24.431 mW (90%) |
+| idle, TT; ratio | 2.537 mW; 0.093 | 2.038 mW; 0.083 | at most 2.537 mW; 0.15 |
+| sign-off workload power | 127.97 mW | 126.34 mW | goal 126.5 mW |
+| setup, hold (sign-off) | +18.8 ps, +3.6 ps | +15.6 ps, +10.2 ps | +10 ps, +3.6 ps |
+| skew over the flops, SS (FF) | 73.8 (78.2) ps | 54.6 (45.0) ps | 73.8 (78.2) ps |
+| insertion delay, SS (FF) | 304.8 (228.5) ps | 289.4 (199.1) ps; 305.7 ps with the SRAM pins (estimate) | 350 ps |
+| IR drop, VDD and VSS | 2.03%, 2.78% | 2.01%, 2.77% | 2.78% each |
+| pin nets, largest | 3.264 fF | 4.929 fF | 5 fF |
+| integrator check at SS and FF | 0 and 0 ports outside | 0 and 1 (`reg_ack`) | 0 |
+| cells routed, cell area | 38,704, 6,329 um2 | 38,527, 6,231 um2 | 58,000 cells |
+| hold-buffer share, SLVT share | 6.52%, 7.76% | 6.70%, 7.29% | 10%, 35% |
 
 ## Release 1.2
 
@@ -125,38 +155,45 @@ the table notes where the ECO moved one.
 
 ## State
 
-Open:
+Release 1.2 is the current release. Open, with the candidate's figures from
+run release-7:
 
-* Thin margins: hold +3.6 ps at FF, skew at FF 78.2 ps against 80 (the Vt
-  leaf balance reads the latest arrival over both corners, which is the SS
-  one, and does not judge FF on its own), IR drop 2.78% on VSS against
-  3%, and the model's approximations reach 8.7 ps of the integrator
-  check's 10 ps band.
-* Global routing detours one clock net of the transmit tree,
-  `clknet_4_12__leaf_clk_tx`, by about 90 um of M5 that release-2 did not
-  have; its cause was not found (`runs/port_hold.rst`). The Vt swap stage
-  brought the routed skew from 92.2 to 73.8 ps at SS.
-* The flow's own ECO round (stage 5_3) still reroutes the whole block on its
-  guides; an incremental round stopped with DRT-1231 on release 1.0's block
-  (`runs/clock_3.rst`). ECO 1 does not use it: its nets were routed alone
-  with every other wire held, and no other net changed.
-* `SEQ_ERRORS` saturation is not simulated under the new rule (65,535
+* Power: full load is 90.4% of release 1.2's, short of the 90% goal by
+  0.12 mW. The Vt recovery left almost no LVT cell, so the next lever is the
+  SLVT logic off the clock tree, and the clock-gate clones saved little
+  because each drives more flops. Listed in `signoff/pending`.
+* The integrator check puts `reg_ack` 11.3 ps outside its band at FF; the
+  cause was not traced. Listed in `signoff/pending`.
+* The ECO round (stage 5_3) routes the whole block again by default, with
+  unchanged cells locked, so no cell moves. Routing only the touched nets
+  with every other wire held (`ECO_ROUTE=touched`) routed a round of 217 nets
+  on release 1.1's block in a third of the time, but a round of 1,279 nets
+  ran out of memory past 46 GB (`runs/eco_round.rst`,
+  `runs/release_7.rst`). The whole-block route also lengthened the largest
+  pin net from 1.2 to 4.9 fF against the 5 fF limit.
+* Global route routes every clock net again on the settled map, and in
+  release-7 none of the 1,153 clock nets detours (`make clock-detours`). The
+  cause lies in the floorplan: the staging macros meet the replay macros'
+  corners with gaps of about 1.2 um, where the first route overflows and
+  moves nets away (`runs/clock_detour.rst`). The floorplan was not changed.
+* The integrator check does not run in the shift mode: with `scan_en` held at
+  1, OpenSTA passes no rising edge through the clock gates, so 2,312 of the
+  2,367 ports have no timing in the block or its model
+  (`make integrator-check-shift`, `runs/integration_3.rst`).
+* `SEQ_ERRORS` saturation is not simulated under the episode rule (65,535
   episodes), and the exact cycle in which a clear meets a counted gap is
   bounded, not seen, by the bench.
 * SRAM figures (clock arrival at the macros, power, IR drop) rest on
   typical-only views and the specification's power estimates. Sign-off adds
   `power.macro_mw` to the Liberty figure of each macro.
 * DRC ran on the windows that sign-off samples; 51,910 markers in the rules
-  that stock blocks break too were not judged. Whether a sampled window held
-  ECO 1's three nets was not established. The integrator check was not run in
-  the shift mode.
+  that stock blocks break too were not judged. For release 1.2, extra DRC
+  runs with seeds 2, 3, 9 and 23 drew windows that together cover all 211
+  shapes of ECO 1's gate and nets, and passed (`runs/eco_1.rst`).
 
-For release 1.2 the patched bench adds the episode cases to its errors run
-(`doc/verification.rst`). It passes all 12 runs on the patched RTL and on
-both netlists of the ECO, coverage is 677 of 677 lines and 345 of 346
-branches, and the mutant runs catch 30 of 30 and 20 of 20 in the default draw
-(sign-off's `bench`, `gatesim`, `coverage` and `mutants` in run release-5).
-Release 1.1's own files pass the same checks under `signoff/clb.toml`.
+The bench of release 1.2 passes all 12 runs on the present RTL and on the
+candidate's netlists, and the mutants and coverage pass in sign-off's draw
+(run release-7).
 
 ## Use
 
