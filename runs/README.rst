@@ -85,6 +85,9 @@ eco-round-1  uncommitted    ECO round    +10.3    0        +6.3      0          
 detour-1     uncommitted    global route +2.6     0        +10.0     0          not run  see record ``clock_detour.rst``
                             on release
                             1.1's block
+power-vt2    uncommitted    swap stage   +4.4     -        +9.3      0          0        see record ``power_1.rst``
+                            on release-7
+                            (stopped)
 power-wb1    795fe86        routed; ECO  -96.4    -        -30.2     0          0        see record ``release_7.rst``
                             round
                             stopped
@@ -117,7 +120,7 @@ cells held in place in ``port_hold.rst`` (runs port-hold-1, release-3 and
 port-hold-2). ECO 1 of release 1.2 is recorded in ``eco_1.rst`` (runs eco1-1
 to eco1-3, in the working build) and its release run in ``release_5.rst``.
 The power recovery's baseline, plan and trials are in ``power_1.rst`` (runs
-power-base, power-t1 to power-t4 and power-vt), the ECO round that routes
+power-base, power-t1 to power-t4, power-vt and power-vt2), the ECO round that routes
 only its own nets in ``eco_round.rst``, the clock-net detour at global route
 in ``clock_detour.rst``, the integrator check in the shift mode in
 ``integration_3.rst`` (run integration-3, on release 1.2's database), and

@@ -187,5 +187,12 @@ more flops and its output net carries their load. The Vt recovery gave 0.35
 mW on registers, inside the plan's range. Sign-off's ``power_mw`` goal was met
 (126.34 mW against 126.5). This is one full build. The trials power-t2 and
 power-t4 would have passed the power goal at the clock-tree stage but failed
-the skew floor, and a further build with the SLVT logic off the clock tree
-in the recovery has not been run.
+the skew floor.
+
+In run power-vt2 the recovery also took SLVT cells off the clock tree, on
+release-7's ECO-round output. It swapped too much at first (setup -34.7 ps),
+took 221 swaps back in two rounds and stopped at +4.4 ps of setup with no
+recovered cell left on the failing paths, so the stage failed. A swap there
+changes the input load that a cell on the path drives, which the take-back
+does not look for. No power figure came out of that run, and a further build
+has not been run.

@@ -160,7 +160,9 @@ run release-7:
 
 * Power: full load is 90.4% of release 1.2's, short of the 90% goal by
   0.12 mW. The Vt recovery left almost no LVT cell, so the next lever is the
-  SLVT logic off the clock tree, and the clock-gate clones saved little
+  SLVT logic off the clock tree; a first try at it stopped because its
+  take-back does not look at the loads of cells on a failing path (run
+  power-vt2, `runs/power_1.rst`). The clock-gate clones saved little
   because each drives more flops. Listed in `signoff/pending`.
 * The integrator check puts `reg_ack` 11.3 ps outside its band at FF; the
   cause was not traced. Listed in `signoff/pending`.
