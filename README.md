@@ -206,12 +206,15 @@ candidate's netlists, and the mutants and coverage pass in sign-off's draw
 | `make place` | synthesis, floorplan, power grid, placement, scan swap and stitching |
 | `make early` | `signoff --early` on the placed database |
 | `make check-floorplan` | floorplan, port strip and scan targets on the placed database |
-| `make route`, `make finish` | clock tree, routing, ECO round, fill, GDS |
+| `make route`, `make finish` | clock tree, routing, ECO round (`ECO_ROUTE=touched` routes only its nets), Vt swap, fill, GDS |
 | `make handoff` | netlist, SPEF, LEF abstract, timing models and SDCs of the final block |
 | `make measure`, `make measure-check` | insertion delay, skew, hold-buffer share, SLVT share, utilization, pin-net wire capacitance |
-| `make scan-sim`, `make reset-x`, `make power-ratio` | scan shift through every chain, four-state reset simulation, idle-to-full power |
+| `make scan-sim`, `make reset-x`, `make power-ratio` | scan shift through every chain, four-state reset simulation, idle-to-full power against the recovery's baseline |
+| `make power-breakdown` | power of every instance in both windows, by group: clock network, registers, logic by unit, hold buffers, leakage by Vt |
+| `make clock-detours` | clock nets whose global route runs far beyond their pins' span |
 | `make signoff` | the whole sign-off on a rebuilt design, then the checks above with their failing inputs, then the hand-off views |
 | `make integrator-check`, `make port-clock` | the hand-off views timed in a fresh session, port clock arrival per corner |
+| `make integrator-check-shift` | the same in the shift mode; it fails, since OpenSTA times almost no port there (`runs/integration_3.rst`) |
 | `make signoff-report REPORT_RUN=NAME`, `make integration-table INTEGRATION_RUN=NAME` | the sign-off report and the port clock tables of the integration notes, from a run's reports |
 | `make floorplan-picture` | the floorplan picture above |
 | `make reference-floorplan` | release 1.0's floorplan database, built from its commit, which sign-off's `frozen` check compares against |
