@@ -205,13 +205,27 @@ any pin that one view has and another lacks.
 
 The 10 ps cover what the model approximates whatever the pin net. It times the
 clock pin with an ideal edge where the block's own timing has a BUFx2, it
-interpolates its load tables between points a factor of two apart, it uses one
-slew per input for early and late paths, and its one clock-to-output table
-comes from the late path and also serves the hold check. At FF the late path
-of an output runs about 12 ps longer than the early one without derates,
-because the kit's Liberty gives pin capacitance as a range. On release 1.0's
-block (run integration-2) these approximations put ports with short pin nets
-up to 9.5 ps outside the band, so the band has little room to spare.
+interpolates its load tables between points a factor of two apart, and it uses
+one slew per input for early and late paths. On release 1.0's block (run
+integration-2) these approximations put ports with short pin nets up to 9.5 ps
+outside the band, so the band has little room to spare.
+
+``write_timing_model`` writes one clock-to-output table per output and edge,
+and takes it from the latest path to that output at any corner. At FF the late
+path runs 6 to 17 ps longer than the early one without derates, because the
+kit's Liberty gives pin capacitance as a range and because some outputs are
+launched by more than one register, so a model written as it comes reads hold
+that much better at the top than the block has. ``reg_ack``, whose earliest
+path starts at ``u_core_ready.release_n`` and whose latest one at another
+register, was 11.3 ps outside the band at FF in run release-7 for this reason
+(its late arrival is 15 ps after its early one at the driver). The fast model is the
+hold view, so ``scripts/handoff_liberty.tcl`` moves each of its
+clock-to-output tables to the earliest path: by the difference between the
+early and the late arrival at the output's driver, timed as the model is,
+without derates and without the port's load. Run on release-7's routed block,
+this moved 1,178 arcs by up to 16.7 ps (``reg_ack``), and the FF check then
+put every output within 0.8 ps of the block's own slack and every port inside
+the band. The slow model keeps the late path, which is the one setup needs.
 
 The model's constraints count each port delay from the clock pin plus the
 arrival of the block's reference register at that corner, the register that

@@ -194,6 +194,108 @@ foreach call $drivers {
     }
 }
 
+# write_timing_model takes every clock-to-output table from the latest path to the output, at
+# any corner (OpenSTA's model maker reads the late side only). The fast model is the hold view,
+# so each of its clock-to-output tables is moved to the earliest path, by the difference between
+# the early and the late arrival at the output's driver, timed as the model was: without
+# derates (the port paths touch no SRAM, whose derates the model keeps) and without the port's
+# load. Before this, reg_ack, which two registers launch, read 15 ps more hold at the top than
+# in the block (run release-7), and ports launched by one register 6 to 12 ps more.
+set early_shifts {}
+if {$corner eq "ff"} {
+    unset_timing_derate
+    set_load 0 [all_outputs]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set shift {}
+        foreach edge {rise fall} {
+            set late [get_property $driver arrival_max_$edge]
+            set early [get_property $driver arrival_min_$edge]
+            if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+                set shift {}
+                break
+            }
+            if {$early > $late + 0.001} {
+                error "[$bterm getName]: early $edge arrival $early ps after the late one, $late ps"
+            }
+            dict set shift $edge [expr {$early - $late}]
+        }
+        if {[llength $shift]} {
+            dict set early_shifts [$bterm getName] $shift
+        }
+    }
+    if {![dict size $early_shifts]} {
+        error "no output with a clocked arrival for the hold view"
+    }
+
+    set file [open $liberty.partial]
+    set lines [split [read $file] \n]
+    close $file
+    set pin ""
+    set clocked 0
+    set moved {}
+    set edited {}
+    set table_edge ""
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set clocked 0
+            set table_edge ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set clocked 0
+            set table_edge ""
+        } elseif {[regexp {^\s*timing_type : rising_edge;} $line]} {
+            if {![dict exists $early_shifts $pin]} {
+                error "$liberty.partial: $pin has a clock-to-output arc but no early arrival in the block"
+            }
+            if {[dict exists $moved $pin]} {
+                error "$liberty.partial: $pin has more than one clock-to-output arc"
+            }
+            dict set moved $pin 1
+            set clocked 1
+        } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+            set table_edge [expr {$clocked ? $edge : ""}]
+        } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail] && $clocked && $table_edge ne ""} {
+            set delta [dict get $early_shifts $pin $table_edge]
+            set line "$head[join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $delta}]}] {,}]$tail"
+            set table_edge ""
+        } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+            set table_edge ""
+        }
+        lappend edited $line
+    }
+    if {![dict size $moved]} {
+        error "$liberty.partial: no clock-to-output arc found to move to the early path"
+    }
+    set file [open $liberty.partial w]
+    puts -nonewline $file [join $edited \n]
+    close $file
+    set largest 0.0
+    set largest_pin ""
+    dict for {name shift} $early_shifts {
+        if {[dict exists $moved $name]} {
+            foreach edge {rise fall} {
+                if {-[dict get $shift $edge] > $largest} {
+                    set largest [expr {-[dict get $shift $edge]}]
+                    set largest_pin $name
+                }
+            }
+        }
+    }
+    puts [format "hold view: %d clock-to-output arcs moved to the early path, by up to %.1f ps (%s)" \
+              [dict size $moved] $largest $largest_pin]
+}
+
 set file [open $model_sdc w]
 puts $file "# $title constraints for $library.lib, written by scripts/handoff_liberty.tcl"
 foreach clock {clk reg_clk} {

@@ -23,7 +23,8 @@ set slew [sta::max_slew_check_slack]
 set slew_floor [expr {$slew_margin_percent / 100.0 * [sta::max_slew_check_limit]}]
 puts [format "eco: %.1f ps setup, %.1f ps hold, %.1f ps slew slack against a margin of %.1f ps" \
           $setup $hold $slew $slew_floor]
-if {$setup >= 0 && $hold >= 0 && $slew >= $slew_floor} {
+set clock_sizing [expr {[llength $leaf_gate_sizes] || [llength $cluster_buffer_sizes]}]
+if {$setup >= 0 && $hold >= 0 && $slew >= $slew_floor && !$clock_sizing} {
     puts "eco: timing and slew met on the extracted block, no round"
     file copy -force $out/5_2_route.odb $out/5_3_eco.odb
     exit
@@ -40,6 +41,58 @@ if {$route_mode ni {block touched}} {
 eco_begin
 if {$route_mode eq "block"} {
     global_route -start_incremental
+}
+
+# Clock drivers sized to their routed load. The leaf clock gates (clones of the synthesis
+# gates) are built at the largest size, cts_leaf_gate, and the cluster buffers at
+# cts_cluster_buffer, and most drive far less than that: on release-7's routed block the 783
+# leaf gates sized so drew 0.23 mW less at full load, and the 220 cluster buffers another 0.18
+# mW (runs/power_2.rst). Each takes the first of its sizes whose worst sink slew, in any scene
+# on the extracted block, stays within clock_driver_slew_ps, or else the last. Every size on
+# the lists is no wider than the one built, so the cell stays legal where it is; its nets are
+# routed again with the round. The gates go first, since their clock pin loads the cluster
+# buffer alike at every size.
+proc size_clock_drivers {insts sizes output} {
+    set sized [dict create]
+    foreach inst $insts {
+        regexp {^(\w+?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt
+        set sinks {}
+        foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {![llength $sinks]} {
+            error "eco: clock driver [$inst getName] drives nothing"
+        }
+        foreach size $sizes {
+            set target ${size}_ASAP7_75t_$vt
+            if {[[$inst getMaster] getName] ne $target} {
+                replace_cell [get_cells [$inst getName]] $target
+            }
+            set worst [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max}]]
+            if {$worst <= $::clock_driver_slew_ps} {
+                break
+            }
+        }
+        dict incr sized $size
+    }
+    return [lsort -stride 2 -index 0 $sized]
+}
+if {$clock_sizing} {
+    set branch_gates {u_gate_tx.u_icg u_gate_rx.u_icg u_gate_queue.u_icg}
+    set leaf_gates {}
+    set cluster_buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] && [$inst getName] ni $branch_gates} {
+            lappend leaf_gates $inst
+        } elseif {[string match clkcluster_* [$inst getName]]} {
+            lappend cluster_buffers $inst
+        }
+    }
+    puts "eco: [llength $leaf_gates] leaf clock gates sized: [size_clock_drivers $leaf_gates $leaf_gate_sizes GCLK]"
+    puts "eco: [llength $cluster_buffers] cluster buffers sized: [size_clock_drivers $cluster_buffers $cluster_buffer_sizes Y]"
 }
 repair_design -slew_margin $slew_margin_percent
 repair_timing -setup -setup_margin $setup_margin_ps -verbose

@@ -69,6 +69,14 @@ set cts_cluster_buffer BUFx4f_ASAP7_75t_SL
 set cts_cluster_size 8
 set cts_cluster_diameter 20
 
+# The ECO round sizes the leaf clock gates and the cluster buffers to their routed load: each
+# takes the first of its sizes whose worst sink slew stays within clock_driver_slew_ps in every
+# scene. On release-7's block, 50 ps gave 439 ICGx2, 250 ICGx3, 75 ICGx4 and 19 ICGx5, and
+# 109 BUFx2, 51 BUFx3 and 60 BUFx4f.
+set leaf_gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5}
+set cluster_buffer_sizes {BUFx2 BUFx3 BUFx4f}
+set clock_driver_slew_ps 50
+
 # timing repair
 set setup_margin_ps 20
 set slew_margin_percent 15
