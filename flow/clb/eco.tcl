@@ -94,11 +94,30 @@ if {$clock_sizing} {
     puts "eco: [llength $leaf_gates] leaf clock gates sized: [size_clock_drivers $leaf_gates $leaf_gate_sizes GCLK]"
     puts "eco: [llength $cluster_buffers] cluster buffers sized: [size_clock_drivers $cluster_buffers $cluster_buffer_sizes Y]"
 }
+
+# The ports' pin nets keep their cells. The cell on each pin net stands beside its pin
+# (held_cells.tcl), and a buffer that the repair puts ahead of it lands wherever the full port
+# strip has room: in release-7 the round's hold repair put a new hold buffer on the pin nets
+# of 122 inputs, 28 of them more than 15 um from their pins, which took the largest pin net
+# from 1.20 to 4.93 fF against the 5 fF limit. So the repair leaves those nets alone, and buffers behind
+# the pin-side cell instead.
+set pin_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend pin_nets $net
+    }
+}
+puts "eco: [llength $pin_nets] pin nets of the ports kept out of the repair"
 repair_design -slew_margin $slew_margin_percent
 repair_timing -setup -setup_margin $setup_margin_ps -verbose
 unset_dont_use $kit_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -verbose
 set_dont_use $kit_hold_cells
+foreach net $pin_nets {
+    $net setDoNotTouch 0
+}
 set changes [eco_end 5_3_eco]
 save_stage 5_3_eco_placed
 
