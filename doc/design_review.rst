@@ -266,6 +266,18 @@ P7   The Vt recovery reads slack from the flow's own       medium   the recovery
      extraction, which reads setup about 4 ps better than           flow's extraction, and takes back swaps on any    ps at SS, 1% of the period)
      sign-off's, so a swap could leave sign-off's setup             path below it
      under its floor.
+P8   A leaf clock gate or cluster buffer sized too small   medium   each takes the smallest size whose worst sink     sign-off ``clocks`` (clock slew
+     in the ECO round: its sinks' clock slew over the               slew stays within 50 ps in every scene on the     at TT); ``make measure`` (skew
+     limit, or its flops so late that skew or setup                 extracted block; the round then repairs setup     at SS and FF); sign-off
+     suffers.                                                       and hold, and the swap stage balances the leaves  ``slack``
+                                                                    by Vt at SS and FF
+P9   The ECO round's repair puts a buffer on a port's pin  medium   the ports' pin nets are out of the repair for its ``make measure`` (pin nets, 5 fF);
+     net, which the legalizer places far from the pin               length, and it buffers behind the held pin-side   sign-off ``slack`` (hold at FF
+     when the port strip is full (release-7: 122 inputs,            cell                                              at every input)
+     largest pin net 4.93 fF).
+P10  The FF timing model moved to the earliest path: an    low      the FF model is the hold view and the SS model    ``make integrator-check`` at SS
+     integrator who times setup at FF from it reads the             the setup view, as the integration notes say;     and FF
+     outputs early.                                                 setup at FF has hundreds of ps to spare
 ==== ===================================================== ======== ================================================= ===============================
 
 In run release-7 the candidate passed sign-off's ``equiv`` (6 of 6),

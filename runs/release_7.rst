@@ -177,7 +177,11 @@ Cells and um2. Figures that came out worse than release 1.2's:
   was not traced.
 * The largest pin net grew from 3.264 to 4.929 fF (``chi_rxdat_flit[279]``).
   That net carried 1.20 fF after the detailed route and 4.93 fF after the
-  ECO round, which routes the whole block again on its guides.
+  ECO round. This record first put that down to the round's route of the
+  whole block. Read later (``power_2.rst``), the cause is the round's hold
+  repair: it put a new hold buffer ahead of the held pin-side cell on the pin
+  nets of 122 inputs, and the legalizer placed 28 of them more than 15 um
+  from their pins, since the port strips are full.
 * Setup fell from +18.8 to +15.6 ps, which the recovery spends by design
   (its floor is 18 ps in the flow's extraction, and sign-off's must stay at
   10 ps or more).

@@ -102,8 +102,46 @@ for {set round 0} {$round < 20} {incr round} {
     set back 0
     foreach delay {max min} floor [list $recover_floor $recover_hold_floor] {
         foreach path_end [find_timing_paths -path_delay $delay -group_path_count 200 -slack_max $floor] {
-            foreach pin [[$path_end path] pins] {
-                set name [get_full_name [get_cells -of_objects $pin]]
+            # The cells on the path, every other load on each net that the path reads or
+            # drives, and every load on the clock nets of its registers: a load's input
+            # capacitance changes with its flavour, and so does the delay of the path or of its
+            # clocks. In a trial on this build's ECO round, taking back the path's own cells
+            # alone left setup 0.9 ps under the floor, on a path whose launch register's leaf
+            # clock net had recovered flops on it.
+            set block [ord::get_db_block]
+            set cells {}
+            set nets {}
+            set insts {}
+            foreach pin [concat [list [$path_end pin]] [[$path_end path] pins]] {
+                # a port on the path has no cell
+                if {![regexp {^(.+)/([^/]+)$} [get_full_name $pin] -> name port]} {
+                    continue
+                }
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    continue
+                }
+                lappend insts $inst
+                set iterm [$inst findITerm $port]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+            foreach inst $insts {
+                dict set cells [$inst getName] 1
+                set clock_pin [$inst findITerm CLK]
+                if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+                    lappend nets [$clock_pin getNet]
+                }
+            }
+            foreach net [lsort -unique $nets] {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        dict set cells [[$iterm getInst] getName] 1
+                    }
+                }
+            }
+            foreach name [dict keys $cells] {
                 if {[dict exists $recovered $name]} {
                     [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster [dict get $recovered $name]]
                     dict unset recovered $name

@@ -206,7 +206,7 @@ candidate's netlists, and the mutants and coverage pass in sign-off's draw
 | `make place` | synthesis, floorplan, power grid, placement, scan swap and stitching |
 | `make early` | `signoff --early` on the placed database |
 | `make check-floorplan` | floorplan, port strip and scan targets on the placed database |
-| `make route`, `make finish` | clock tree, routing, ECO round (`ECO_ROUTE=touched` routes only its nets), Vt swap, fill, GDS |
+| `make route`, `make finish` | clock tree, routing, ECO round (leaf clock gates and cluster buffers sized to their routed load, then repair with the ports' pin nets left alone; `ECO_ROUTE=touched` routes only its nets), Vt swap, fill, GDS |
 | `make handoff` | netlist, SPEF, LEF abstract, timing models and SDCs of the final block |
 | `make measure`, `make measure-check` | insertion delay, skew, hold-buffer share, SLVT share, utilization, pin-net wire capacitance |
 | `make scan-sim`, `make reset-x`, `make power-ratio` | scan shift through every chain, four-state reset simulation, idle-to-full power against the recovery's baseline |
