@@ -235,8 +235,10 @@ Power recovery, release 1.3
 Release 1.3 draws less power in the clock tree and in the registers: smaller
 cluster buffers, leaf groups of the synthesis clock gates that reach further,
 and registers and buffers with setup slack moved from LVT to RVT on the
-routed block (``runs/power_1.rst``). No RTL changed. The cases below were
-read against those changes before the release run.
+routed block (``runs/power_1.rst``), and the leaf clock gates and cluster
+buffers sized to their routed load in the ECO round (``runs/power_2.rst``).
+No RTL changed. The cases below were read against those changes before the
+release runs.
 
 ==== ===================================================== ======== ================================================= ===============================
 id   failing case                                          severity fix                                               covered by
@@ -280,9 +282,14 @@ P10  The FF timing model moved to the earliest path: an    low      the FF model
      outputs early.                                                 setup at FF has hundreds of ps to spare
 ==== ===================================================== ======== ================================================= ===============================
 
-In run release-7 the candidate passed sign-off's ``equiv`` (6 of 6),
-``gatesim`` (24 of 24), ``slack`` (hold +10.2 ps at FF in both modes, setup
-+15.6 ps at SS) and ``ir`` (2.01% on VDD, 2.77% on VSS), and ``make
-scan-sim`` shifted all 17 chains (8,227 flops). ``make power-ratio`` found
-none of the 783 gates below the branch gates open in idle, and idle power fell
-from 2.537 to 2.038 mW (``runs/release_7.rst``).
+In run release-8 (release 1.3) the block passed sign-off's ``equiv`` (6 of
+6), ``gatesim`` (24 of 24), ``slack`` (hold +9.4 ps at FF in both modes, setup
++11.1 ps at SS), ``clocks`` (clock slew 37.4 ps at TT) and ``ir`` (2.02% on
+VDD, 2.77% on VSS); ``make scan-sim`` shifted all 17 chains (8,227 flops);
+``make measure`` read skew 60.7 ps at SS and 46.0 ps at FF and the largest pin
+net at 4.037 fF (``reg_clk``; 3.296 fF on a data port); and ``make
+integrator-check`` passed at SS and FF with the largest deviation 3.2 and 1.5
+ps. ``make power-ratio`` found none of the 783 gates below the branch gates
+open in idle, and idle power fell from 2.537 to 1.978 mW
+(``runs/release_8.rst``). Rows P1 to P7 were written before run release-7 and
+rows P8 to P10 before run release-8.

@@ -102,6 +102,18 @@ release-7    e771802        clean        +15.6    0        +10.2     0          
                             integrator
                             checks
                             MISS)
+power-icg    uncommitted    sizes on     +7.0 to  -        +1.5 to   0          0        see record ``power_2.rst``
+                            release-7's  +21.1             +9.3
+                            final block
+eco-trial    uncommitted    ECO round    +17.5    -        +9.6      0          0        see record ``power_2.rst``,
+                            and swap on                                                             ``release_8.rst``
+                            release-7's
+                            5_2 block
+release-8    c8e8f4b,       clean clone, +11.1    0        +9.4      0          0        6,219      ``release_8.rst``
+             f43a7ec        GDS (PASS;
+                            swap stage
+                            stopped at
+                            c8e8f4b)
 ============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
 
 Timing in the cts-1 and route-1 rows is the flow's own (placement estimates,
@@ -123,9 +135,12 @@ The power recovery's baseline, plan and trials are in ``power_1.rst`` (runs
 power-base, power-t1 to power-t4, power-vt and power-vt2), the ECO round that routes
 only its own nets in ``eco_round.rst``, the clock-net detour at global route
 in ``clock_detour.rst``, the integrator check in the shift mode in
-``integration_3.rst`` (run integration-3, on release 1.2's database), and
-the release 1.3 candidate in ``release_7.rst`` (runs power-wb1, release-6 and
-release-7). The power-t rows give the clock-tree stage's own timing on
+``integration_3.rst`` (run integration-3, on release 1.2's database), and the
+release 1.3 candidate in ``release_7.rst`` (runs power-wb1, release-6 and
+release-7). The clock drivers' sizing is in ``power_2.rst`` (runs power-icg
+and eco-trial), the FF timing model as a hold view in ``integration_4.rst``
+(run integration-4, on release-7's hand-off views), and release 1.3 in
+``release_8.rst`` (run release-8). The power-t rows give the clock-tree stage's own timing on
 placement estimates, and the power-vt, eco-round-1 and detour-1 rows the
 flow's own extraction.
 

@@ -100,3 +100,13 @@ not yet extracted.
 Expected from the table: about 0.4 mW off release-7's 24.552 mW, less about
 0.05 mW for the extra hold buffers, which would leave full load near 89% of
 the baseline.
+
+Outcome
+-------
+
+Release 1.3 (run release-8, ``release_8.rst``) came to 24.252 mW at full
+load, 89.3% of the baseline, against release-7's 24.552 mW: the clock gates
+drew 0.17 mW less and the tree buffers 0.19 mW less, and 205 more hold
+buffers drew 0.07 mW more. Idle fell to 1.978 mW. Skew came out at 60.7 ps at
+SS and 46.0 ps at FF after the swap stage's leaf balance, and the clock slew
+at TT at 37.4 ps.

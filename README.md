@@ -10,14 +10,13 @@ SRAM macros (replay buffer, transmit staging and receive queues).
 
 ![floorplan](runs/clb_floorplan.png)
 
-The routed block of release 1.2, which is release 1.1's with one gate added by
-ECO 1: receive half west, transmit half east, the four replay macros in the
-transmit half with the DAT staging macros beside them, and the ten receive
-queues in two rows in the north-west. Along the north and south edges the
-macros stand back from the pins by the port strips, the bands of rows in which
-every port register sits beside its pin. The PHY is on the south edge and the
-mesh on the north edge. Drawn by `make floorplan-picture` from the final DEF
-of run release-5's ECO database.
+The routed block of release 1.3: receive half west, transmit half east, the
+four replay macros in the transmit half with the DAT staging macros beside
+them, and the ten receive queues in two rows in the north-west. Along the
+north and south edges the macros stand back from the pins by the port strips,
+the bands of rows in which every port register sits beside its pin. The PHY
+is on the south edge and the mesh on the north edge. Drawn by `make
+floorplan-picture` from the final DEF of run release-8.
 
 ## Releases
 
@@ -25,15 +24,16 @@ Releases are named by commit; the repository carries no tags. A release is
 rebuilt from its own commit: check out the commit in the table in a fresh
 clone with an empty `build/`, and run `make signoff NUM_THREADS=8` there. For
 1.2 that commit's `make signoff` rebuilds 1.1 and then applies ECO 1 to it.
-The present sources are not any of these releases. They hold ECO 1 in the
-RTL, the reference model and the bench, and the power recovery of the
-release 1.3 candidate below, which is not released.
+The present sources build release 1.3; the commits after 131dba6 add records
+only. They hold ECO 1 in the RTL, the reference model and the bench, so
+`tb/` is release 1.2's bench.
 
 | release | commit | run | what changed |
 |---|---|---|---|
 | 1.0 | 8d9fe28 (block built at cd301d5) | `release-1`, `runs/release_1.rst` | first release: SIGNOFF PASS; the integrator check missed at FF on 22 ports |
 | 1.1 | 3ecbf29 (block built at bec2c6b) | `release-4`, `runs/release_4.rst` | port strips on the north and south edges (no RTL change, same outline and pins, held by sign-off's `frozen` check against 1.0's floorplan); the cell on each port's pin net held in place through every legalization; the hand-off model's constraints and tables count from the block's own reference register, picked with the SPEF read; clock leaves balanced by Vt in the swap stage; pin-net figure in `make measure` |
 | 1.2 | 24c8eef (block built at 3988f63) | `release-5`, `runs/release_5.rst` | ECO 1 on release 1.1's routed database: `SEQ_ERRORS` counts a frame dropped for a sequence gap only when the gap opens an error episode (specification, Receive rules, rule 4); one AND2 added on a decap's site, its three nets routed alone, every other cell and wire as in 1.1 (`runs/eco_1.rst`) |
+| 1.3 | 131dba6 (block built at f43a7ec) | `release-8`, `runs/release_8.rst` | power recovery, same function, outline, pins and pin order: ECO 1 folded into the RTL, model and bench; BUFx4f cluster buffers and leaf groups within 28 um; the ECO round sizes leaf clock gates and cluster buffers to their routed load and keeps the ports' pin nets out of its repair; LVT to RVT recovery on setup slack; clock leaves balanced at SS and FF; clock nets routed again at global route; FF timing model taken from the earliest path; full load 89.3% of 1.2's |
 
 Earlier versions of this file said that release 1.0 was tag `v1.0`. Tags do
 not come through a landing, so that tag is not in this repository; 1.0 is
@@ -46,54 +46,81 @@ never signed off. A second run (`release-3`) stopped at fill
 The design counts as signed off only when `signoff run` gives SIGNOFF PASS
 and every one of the project's own checks passes.
 
-## Release 1.3 candidate
+## Release 1.3
 
-The present sources build the same function as release 1.2, with the same
-outline, pins and pin order, for less power. The RTL, reference model and
-bench hold ECO 1 directly, so `tb/` is release 1.2's bench. Synthesis gives
-28,534 cells, byte for byte the netlist of release 1.2's patched copy.
-Release 1.1's RTL gave 28,520: the one-line change in the receive checker
-makes ABC map the netlist afresh, about 440 cells change type (for example
-245 more OA21 and 131 fewer OA22), and 14 more cells come out in all.
-Sign-off's `logic_cells` counts the synthesized cells less buffers and tie
-cells, and ABC's buffers fell from 1,934 to 1,924, so that figure rose by 24
-in release-5 while the routed ECO block gained one cell.
+Release 1.3 builds the same function as release 1.2, with the same outline,
+pins and pin order, and its standard cells draw 10.7% less at full load. The
+RTL, reference model and bench hold ECO 1 directly, so `tb/` is release 1.2's
+bench. Synthesis gives 28,534 cells, byte for byte the netlist of release
+1.2's patched copy. Release 1.1's RTL gave 28,520: the one-line change in the
+receive checker makes ABC map the netlist afresh, about 440 cells change type
+(for example 245 more OA21 and 131 fewer OA22), and 14 more cells come out in
+all. Sign-off's `logic_cells` counts the synthesized cells less buffers and
+tie cells, and ABC's buffers fell from 1,934 to 1,924, so that figure rose by
+24 in release-5 while the routed ECO block gained one cell.
 
 The power plan came from a breakdown of release 1.2's routed block by group
-(`make power-breakdown`, `runs/power_1.rst`). The clock network drew 46% of
-the standard cells' 27.146 mW at full load, and 232 cluster buffers of the
-BUFx12f size, each driving four or five leaf cells, drew 3.66 mW of it. The
-build takes BUFx4f cluster buffers and groups the leaf clones of the
-synthesis clock gates within 28 um instead of 20 um. On the routed block it
-moves registers and buffers whose every pin has 60 ps of setup slack from
-LVT to RVT, and balances the clock leaves by Vt at SS and FF together.
-Global route now routes every clock net again once the overflow is settled,
-which removed the clock-net detours (`runs/clock_detour.rst`).
+(`make power-breakdown`, `runs/power_1.rst`): the clock network drew 46% of
+the standard cells' 27.146 mW at full load. The build takes BUFx4f cluster
+buffers in place of BUFx12f and groups the leaf clones of the synthesis clock
+gates within 28 um instead of 20 um. In the ECO round on the routed block it
+sizes each leaf clock gate (ICGx2 to ICGx5) and each cluster buffer (BUFx2 to
+BUFx4f) to the smallest size whose sinks' slew stays within 50 ps
+(`runs/power_2.rst`), with the ports' pin nets kept out of the round's
+repair. The swap stage then moves registers and buffers whose every pin has
+60 ps of setup slack from LVT to RVT, and balances the clock leaves by Vt at
+SS and FF together. Global route routes every clock net again once the
+overflow is settled (`runs/clock_detour.rst`). The FF timing model of the
+hand-off is now the hold view, taken from the earliest path to each output
+(`runs/integration_4.rst`).
 
-Run `release-7` built commit e771802 in a fresh clone (`runs/release_7.rst`).
-Sign-off gave **SIGNOFF PASS** with 28 checks, and its `power_mw` goal
-(at most 126.5 mW) read 126.34 mW against release 1.2's 127.97 mW. Two of
-the project's own checks failed, so `make signoff` exited with status 2 after
-112 min and the build is **not released**:
+Release 1.3 was built by `make signoff NUM_THREADS=8
+SIGNOFF_FLAGS=--record` in a fresh clone (run `release-8`,
+`runs/release_8.rst`). Its first pass, at c8e8f4b, stopped in the swap stage,
+whose Vt recovery could not find the swaps that cost a path its setup; the
+clone was moved to f43a7ec, which changes only that stage, and `make signoff`
+went on from it, with the earlier stages kept by their content stamps. The
+release run, `signoff run signoff/clb.toml --release`, ran in the same clone
+at 131dba6, which adds only the records and `runs/signoff.csv`.
 
-* Full load came to 24.552 mW, 90.4% of release 1.2's 27.146 mW, against a
-  goal of at most 90% (idle 2.038 mW, 80.3% of release 1.2's, ratio 0.083).
-* The integrator check put `reg_ack` 11.3 ps outside its band at FF, 1.3 ps
-  beyond the 10 ps tolerance (6.9 ps in release 1.2).
+**Signed off: SIGNOFF PASS** with 28 checks in both modes at SS, TT and FF
+in `make signoff` (exit status 0, every one of the project's own checks
+passing and each `-fails` run failing on its bad input), and SIGNOFF PASS
+with 29 checks in the release run (`record` comparing the figures against
+`runs/signoff.csv`), exit status 0. Every figure with its limit is
+in the sign-off report, `doc/signoff_report.rst`, generated from the run's
+reports.
 
-| figure | release 1.2 (run release-5) | candidate (run release-7) | floor or limit |
-|---|---|---|---|
-| standard cells at full load, TT | 27.146 mW | 24.552 mW (-9.6%) | at most 24.431 mW (90%) |
-| idle, TT; ratio | 2.537 mW; 0.093 | 2.038 mW; 0.083 | at most 2.537 mW; 0.15 |
-| sign-off workload power | 127.97 mW | 126.34 mW | goal 126.5 mW |
-| setup, hold (sign-off) | +18.8 ps, +3.6 ps | +15.6 ps, +10.2 ps | +10 ps, +3.6 ps |
-| skew over the flops, SS (FF) | 73.8 (78.2) ps | 54.6 (45.0) ps | 73.8 (78.2) ps |
-| insertion delay, SS (FF) | 304.8 (228.5) ps | 289.4 (199.1) ps; 305.7 ps with the SRAM pins (estimate) | 350 ps |
-| IR drop, VDD and VSS | 2.03%, 2.78% | 2.01%, 2.77% | 2.78% each |
-| pin nets, largest | 3.264 fF | 4.929 fF | 5 fF |
-| integrator check at SS and FF | 0 and 0 ports outside | 0 and 1 (`reg_ack`) | 0 |
-| cells routed, cell area | 38,704, 6,329 um2 | 38,527, 6,231 um2 | 58,000 cells |
-| hold-buffer share, SLVT share | 6.52%, 7.76% | 6.70%, 7.29% | 10%, 35% |
+| target | limit | result, run `release-8` | release 1.2 (run `release-5`) | from |
+|---|---|---|---|---|
+| standard cells at full load, TT | at most 90% of 1.2's 27.146 mW | 24.252 mW, 89.3% | 27.146 mW | `make power-ratio` |
+| idle, idle over full load | at most 1.2's 2.537 mW; at most 15% | 1.978 mW; 8.2% | 2.537 mW; 9.3% | `make power-ratio` |
+| power, workload run at TT | goal at most 126.5 mW | 126.2 mW, of it 112.1 mW SRAM (estimate) | 128.0 mW | sign-off `power` and `goals` |
+| throughput, frames per cycle each way | 1.0 | 1.0 tx, 1.0 rx | the same | sign-off `bench`, run `test=workload` |
+| latency CHI input register to PHY, PHY to CHI output | at most 6 and 7 cycles | 5 and 6 | the same | sign-off `bench`, run `test=latency` |
+| outline, pins, pin order | as release 1.0's floorplan | unchanged | unchanged | sign-off `frozen` |
+| setup and hold, func and shift, SS and FF, extracted | at least +10 ps and +3.6 ps (floors from 1.2) | setup +11.1 ps, hold +9.4 ps, 39 of 39 items | +18.8 ps, +3.6 ps | sign-off `slack` |
+| insertion delay at SS (FF) | at most 350 ps | 292.2 ps (198.9 ps) over the flops; 305.6 ps (206.5 ps) with the SRAM clock pins (estimate) | 304.8 (228.5) ps | `make measure` |
+| skew at SS (FF) | at most 80 ps; floors 73.8 (78.2) ps from 1.2 | 60.7 ps (46.0 ps) over the flops; 74.1 ps (53.5 ps) with the SRAM clock pins (estimate) | 73.8 (78.2) ps | `make measure` |
+| hold buffers | under 10% of cell area | 7.05% | 6.52% | `make measure` |
+| SLVT share | at most 35% of cells | 7.30% | 7.76% | `make measure` |
+| outline and utilization | 2:1, 46% at the floorplan | core 249.48 x 123.66 um, die 31,661 um2; 51.3% routed | 51.6% routed | `make check-floorplan`, `make measure` |
+| cells | at most 58,000 | 28,534 synthesized, 38,732 routed, 6,219 um2 | 28,534, 38,704, 6,329 um2 | sign-off `size`, `make measure` |
+| routing, DRC, LVS, equivalence, gate-level bench | pass | pass | pass | sign-off |
+| static IR drop | at most 3% per rail; 2.78% from 1.2 | 2.02% VDD, 2.77% VSS (estimate, SRAM power) | 2.03%, 2.78% | sign-off `ir` |
+| clock slew at TT, port registers off the mean arrival | at most 60 ps, at most 50 ps | 37.4 ps, 26.4 ps | 28.1 ps, 36.1 ps | sign-off `clocks` |
+| pin nets of the ports, wire capacitance at SS | at most 5 fF (own limit) | 4.037 fF on `reg_clk`, 3.296 fF on the largest data port; none over | 3.264 fF | `make measure` |
+| hand-off model against the block, per port | within 10 ps of the band | SS and FF pass, 0 of 2,367 ports outside; largest deviation before the tolerance 3.2 ps at SS and 1.5 ps at FF | 0 outside; 8.7 ps at FF | `make integrator-check` |
+
+Power by group at full load, release 1.2 to 1.3 (`make power-breakdown`, TT,
+TT parasitics, the same windows): clock tree buffers 5.477 to 3.227 mW, clock
+gates 2.399 to 2.181, register clock pins 4.450 to 4.324, register data
+3.305 to 3.063, logic 8.745 to 8.608, hold buffers 1.018 to 1.157, leakage
+0.104 to 0.052 mW. `runs/release_8.rst` gives every group, the cells and area
+by kind, and the figures that came out worse than release 1.2's with their
+causes: setup (+11.1 ps against +18.8, spent by the Vt recovery), clock slew,
+`reg_clk`'s pin net, insertion delay and skew (its port buffer 46 um from the
+pin), and the hold buffers.
 
 ## Release 1.2
 
@@ -119,62 +146,36 @@ the release commit, which adds only the records, the regenerated reports and
 the run's `runs/signoff.csv`: at 24c8eef it gave SIGNOFF PASS, 29 checks, with
 `record` comparing the figures against that file, exit status 0.
 
-**Signed off: SIGNOFF PASS** on both configurations, 28 checks each in both
-modes at SS, TT and FF: `signoff/clb.toml` on release 1.1's rebuilt database
-and `signoff/clb_eco1.toml` on the ECO database, whose `frozen` check holds it
-to release 1.1's routed database. Every one of the project's own checks passes
-on both databases (`make signoff` exit status 0, 136 min 47 s), each `-fails`
-run failing on its bad input. Every figure with its limit is in the sign-off
-report, `doc/signoff_report.rst`, generated from the ECO database's reports.
-Release 1.1's figures (`runs/release_4.rst`) came out the same in this run;
-the table notes where the ECO moved one.
-
-| target | limit | result, run `release-5` (ECO database) | from |
-|---|---|---|---|
-| ECO cells added, moved, nets rerouted | goals: at most 1, 0, 3 | 1, 0, 3; 0 cells resized; every other net's wires as in release 1.1 | sign-off `frozen` and `goals`, `eco1.changes.rpt` |
-| boundary, clock tree, placement against release 1.1 | unchanged | ports, pins, pin order, outline, clock tree and placement unchanged | sign-off `frozen` |
-| `SEQ_ERRORS` from release 1.2: one count per error episode | specification, Receive rules, rule 4 | episode cases pass on the patched RTL and both ECO netlists; the patched bench fails on release 1.1 (`runs/eco_1.rst`) | sign-off `bench` and `gatesim`, run `test=errors` |
-| throughput, frames per cycle each way | 1.0 | 1.0 tx, 1.0 rx | sign-off `bench`, run `test=workload` |
-| latency CHI input register to PHY | at most 6 cycles | 5 | sign-off `bench`, run `test=latency` |
-| latency PHY to CHI output | at most 7 cycles | 6 | sign-off `bench`, run `test=latency` |
-| setup and hold, func and shift, SS and FF, extracted | slack not negative | setup +18.8 ps, hold +3.6 ps, 39 of 39 items (release 1.1: the same) | sign-off `slack` |
-| insertion delay at SS (FF) | at most 350 ps | 304.8 ps (228.5 ps) over the flops; 304.8 ps (228.5 ps) with the SRAM clock pins (estimate) | `make measure` |
-| skew at SS (FF) | at most 80 ps | 73.8 ps (78.2 ps) over the flops; 73.8 ps (78.2 ps) with the SRAM clock pins (estimate) | `make measure` |
-| hold buffers | under 10% of cell area | 6.52% | `make measure` |
-| SLVT share | at most 35% of cells | 7.76% | `make measure` |
-| idle power over full load, standard cells | at most 15% | 9.3% (2.54 over 27.15 mW at TT) | `make power-ratio` |
-| outline and utilization | 2:1, 46% at the floorplan | core 249.48 x 123.66 um and every pin as in release 1.0 (sign-off `frozen`), die 31,661 um2; 45.7% at the floorplan, 51.6% routed | `make check-floorplan`, `make measure` |
-| cells | at most 58,000 | 28,534 synthesized from the patched RTL (1.1: 28,520), 38,704 routed (1.1: 38,703) | sign-off `size`, `make measure` |
-| routing, DRC, LVS, equivalence, gate-level bench | pass | pass | sign-off |
-| static IR drop | at most 3% per rail | 2.03% VDD, 2.78% VSS (estimate, SRAM power) | sign-off `ir` |
-| clock slew at TT, port registers off the mean arrival | at most 60 ps, at most 50 ps | 28.1 ps, 36.1 ps | sign-off `clocks` |
-| signal slew at SS | at most 0.32 ns | 0.283 ns | sign-off `electrical` |
-| power, workload run at TT | reported | 128.0 mW, of it 112.1 mW SRAM (estimate: Liberty figure plus `power.macro_mw`) | sign-off `power` |
-| pin nets of the ports, wire capacitance at SS | at most 5 fF (own limit, from release 1.0) | 3.264 fF on `chi_rxdat_flit[250]`, none over (1.0: 36.3 fF, 235 over) | `make measure` |
-| hand-off model against the block, per port | within 10 ps of the band | SS and FF pass, 0 of 2,367 ports outside; at FF the largest deviation before the tolerance is 8.7 ps (1.0: 22 ports outside at FF) | `make integrator-check` |
+Release 1.2 was signed off: SIGNOFF PASS on both configurations, 28 checks
+each, `signoff/clb.toml` on release 1.1's rebuilt database and
+`signoff/clb_eco1.toml` on the ECO database, whose `frozen` check held it to
+release 1.1's routed database, and every own check passing (`make signoff`
+exit status 0, 136 min 47 s). Its figures are in `runs/release_5.rst` and in
+the release 1.2 column of the table above: 1 cell added, 0 moved and 3 nets
+routed by ECO 1, setup +18.8 ps, hold +3.6 ps, skew 73.8 (78.2) ps, IR drop
+2.03% and 2.78%, largest pin net 3.264 fF.
 
 ## State
 
-Release 1.2 is the current release. Open, with the candidate's figures from
-run release-7:
+Release 1.3 is the current release. Open:
 
-* Power: full load is 90.4% of release 1.2's, short of the 90% goal by
-  0.12 mW. The Vt recovery left almost no LVT cell, so the next lever is the
-  SLVT logic off the clock tree; a first try at it stopped because its
-  take-back does not look at the loads of cells on a failing path (run
-  power-vt2, `runs/power_1.rst`). The clock-gate clones saved little
-  because each drives more flops. Listed in `signoff/pending`.
-* The integrator check puts `reg_ack` 11.3 ps outside its band at FF; the
-  cause was not traced. Listed in `signoff/pending`.
+* Setup at sign-off is +11.1 ps, 1.1 ps above its floor of 1% of the period.
+  The Vt recovery stops at 18 ps in the flow's own timing, and sign-off's
+  extraction read 6.4 ps worse than the flow's in release-8 (3.8 ps in
+  release-7), so a later build can come closer to the floor than planned.
+* `reg_clk`'s port buffer stands 46 um from its pin after the clock-tree
+  stage (beside it after placement), which makes `reg_clk` the largest pin
+  net (4.037 fF against the 5 fF limit) and raised the register port's
+  insertion delay from 94 to 127 ps at SS. Which step moves it was not
+  traced.
 * The ECO round (stage 5_3) routes the whole block again by default, with
   unchanged cells locked, so no cell moves. Routing only the touched nets
   with every other wire held (`ECO_ROUTE=touched`) routed a round of 217 nets
   on release 1.1's block in a third of the time, but a round of 1,279 nets
-  ran out of memory past 46 GB (`runs/eco_round.rst`,
-  `runs/release_7.rst`). The whole-block route also lengthened the largest
-  pin net from 1.2 to 4.9 fF against the 5 fF limit.
+  ran out of memory past 46 GB (`runs/eco_round.rst`, `runs/release_7.rst`),
+  and release 1.3's round touches 2,579.
 * Global route routes every clock net again on the settled map, and in
-  release-7 none of the 1,153 clock nets detours (`make clock-detours`). The
+  release-8 none of the 1,153 clock nets detours (`make clock-detours`). The
   cause lies in the floorplan: the staging macros meet the replay macros'
   corners with gaps of about 1.2 um, where the first route overflows and
   moves nets away (`runs/clock_detour.rst`). The floorplan was not changed.
@@ -182,6 +183,9 @@ run release-7:
   1, OpenSTA passes no rising edge through the clock gates, so 2,312 of the
   2,367 ports have no timing in the block or its model
   (`make integrator-check-shift`, `runs/integration_3.rst`).
+* The FF timing model is a hold view (earliest path to each output) and the
+  SS model a setup view; setup at FF from the FF model reads early
+  (`doc/integration.rst`, Integrator check).
 * `SEQ_ERRORS` saturation is not simulated under the episode rule (65,535
   episodes), and the exact cycle in which a clear meets a counted gap is
   bounded, not seen, by the bench.
@@ -193,9 +197,9 @@ run release-7:
   runs with seeds 2, 3, 9 and 23 drew windows that together cover all 211
   shapes of ECO 1's gate and nets, and passed (`runs/eco_1.rst`).
 
-The bench of release 1.2 passes all 12 runs on the present RTL and on the
-candidate's netlists, and the mutants and coverage pass in sign-off's draw
-(run release-7).
+The bench of release 1.2 passes all 12 runs on the present RTL and on release
+1.3's netlists, and the mutants and coverage pass in sign-off's draw (run
+release-8).
 
 ## Use
 
