@@ -114,6 +114,12 @@ release-8    c8e8f4b,       clean clone, +11.1    0        +9.4      0          
                             swap stage
                             stopped at
                             c8e8f4b)
+cts-probe    uncommitted    clock tree   -        -        -         -          not run  -          ``release_8.rst``
+                            on
+                            release-8's
+                            placed
+                            block
+                            (stopped)
 ============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
 
 Timing in the cts-1 and route-1 rows is the flow's own (placement estimates,
@@ -140,7 +146,7 @@ release 1.3 candidate in ``release_7.rst`` (runs power-wb1, release-6 and
 release-7). The clock drivers' sizing is in ``power_2.rst`` (runs power-icg
 and eco-trial), the FF timing model as a hold view in ``integration_4.rst``
 (run integration-4, on release-7's hand-off views), and release 1.3 in
-``release_8.rst`` (run release-8). The power-t rows give the clock-tree stage's own timing on
+``release_8.rst`` (runs release-8 and cts-probe). The power-t rows give the clock-tree stage's own timing on
 placement estimates, and the power-vt, eco-round-1 and detour-1 rows the
 flow's own extraction.
 

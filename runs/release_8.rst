@@ -181,11 +181,15 @@ Figures that came out worse than release 1.2's, with their causes:
   of release-7 (38.4 ps), and the sized drivers, which may take a sink's
   slew up to 50 ps at SS.
 * The largest pin net is now ``reg_clk``'s, 4.037 fF against 1.370 fF in
-  release 1.2. Its port buffer stood beside the pin after placement and 46
-  um from it after the clock-tree stage, as in release-7 (3.994 fF there,
-  behind the 4.929 fF of ``chi_rxdat_flit[279]``). Which step of the
-  clock-tree stage moves it was not traced. The largest data-port pin net is
-  3.296 fF (``chi_rxreq_flit[69]``).
+  release 1.2, as in release-7 (3.994 fF there, behind the 4.929 fF of
+  ``chi_rxdat_flit[279]``). Its port buffer, which drives the register
+  port's tree net, stands beside the pin after placement, and the tree
+  builder (``clock_tree_synthesis``) moves it to the middle of that net's
+  eight sinks, 27 um east and 16 um north, 46 um from the pin (found by
+  running the clock-tree stage again on this run's placed database with the
+  buffer's place printed after each step, run cts-probe). In release 1.2 it
+  ended 14 um north of where placement left it. The largest data-port pin net is 3.296 fF
+  (``chi_rxreq_flit[69]``).
 * ``reg_clk``'s insertion delay rose from 94.3 to 126.5 ps at SS and its skew
   from 9.3 to 18.8 ps (release-7: 122.9 and 15.5 ps), with the port buffer
   46 um away and its leaves sized down. The register port's clock runs at

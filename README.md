@@ -119,8 +119,8 @@ gates 2.399 to 2.181, register clock pins 4.450 to 4.324, register data
 0.104 to 0.052 mW. `runs/release_8.rst` gives every group, the cells and area
 by kind, and the figures that came out worse than release 1.2's with their
 causes: setup (+11.1 ps against +18.8, spent by the Vt recovery), clock slew,
-`reg_clk`'s pin net, insertion delay and skew (its port buffer 46 um from the
-pin), and the hold buffers.
+`reg_clk`'s pin net, insertion delay and skew (the tree builder moves its
+port buffer 46 um from the pin), and the hold buffers.
 
 ## Release 1.2
 
@@ -163,11 +163,15 @@ Release 1.3 is the current release. Open:
   The Vt recovery stops at 18 ps in the flow's own timing, and sign-off's
   extraction read 6.4 ps worse than the flow's in release-8 (3.8 ps in
   release-7), so a later build can come closer to the floor than planned.
-* `reg_clk`'s port buffer stands 46 um from its pin after the clock-tree
-  stage (beside it after placement), which makes `reg_clk` the largest pin
-  net (4.037 fF against the 5 fF limit) and raised the register port's
-  insertion delay from 94 to 127 ps at SS. Which step moves it was not
-  traced.
+* `reg_clk`'s port buffer stands beside its pin after placement, and the
+  tree builder moves it, as the driver of the register port's tree net, to
+  the middle of that net's sinks, 46 um from the pin (in release 1.2 it ended
+  14 um from where placement left it).
+  That makes `reg_clk` the largest pin net (4.037 fF against the 5 fF limit)
+  and raised the register port's insertion delay from 94 to 127 ps at SS
+  (`runs/release_8.rst`). A root of its own below the port buffer, as the
+  ungated registers of `clk` have, would keep the buffer at the pin; no
+  build has tried it.
 * The ECO round (stage 5_3) routes the whole block again by default, with
   unchanged cells locked, so no cell moves. Routing only the touched nets
   with every other wire held (`ECO_ROUTE=touched`) routed a round of 217 nets
