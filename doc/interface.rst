@@ -57,7 +57,7 @@ port                      width dir    meaning
 ``reg_rdata``             32    out    read data
 ``scan_en``               1     in     scan shift enable
 ``test_mode``             1     in     test mode: reset synchronizers bypassed
-``scan_in``               17    in     scan chain inputs (16 on ``clk``, 16 on ``reg_clk``)
+``scan_in``               17    in     scan chain inputs (chains 0 to 15 on ``clk``, chain 16 on ``reg_clk``)
 ``scan_out``              17    out    scan chain outputs
 ========================= ===== ====== ===================================================
 
@@ -107,8 +107,9 @@ A four-phase handshake on ``reg_clk``. The requester raises ``reg_req`` with
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until
 ``reg_ack`` rises. It then drops ``reg_req``, and the bridge drops
 ``reg_ack``. A new request may start once ``reg_ack`` is low. ``reg_rdata`` is
-valid while ``reg_ack`` is high (zero after a write). An access takes about
-eight ``reg_clk`` cycles.
+valid while ``reg_ack`` is high (zero after a write). While the core is out
+of reset, ``reg_ack`` rises within six ``reg_clk`` cycles of ``reg_req``
+rising, and falls within five cycles of ``reg_req`` falling.
 
 Registers
 ---------
@@ -140,13 +141,18 @@ address name             access reset        fields
 Counters saturate at 0xFFFF, and a write of any value to one clears it
 ("rc"). A CREDIT_LIMIT field written as 0 is stored as 1, and one above 128 as
 128. A REPLAY_TIMEOUT below 64 is stored as 64, and a FAIL_LIMIT of 0 as 1.
-Reads return the stored values.
+Reads return the stored values. Bits outside the fields read as zero and
+ignore writes.
 
 ``SEQ_ERRORS`` counts a frame dropped for a sequence gap only when no nak is
 outstanding, that is when the gap opens an error episode (Inula-CLB
-specification, receive rules). A frame lost on the PHY therefore adds exactly
-one, however many frames arrive behind it before its replay, and the gap
-frames behind a bad CRC add nothing to it. This applies from release 1.2.
+specification, receive rules). An error episode ends only when a frame is
+accepted. A frame lost on the PHY while no episode is open adds one when the
+first frame behind it arrives, however many arrive before its replay, and the
+gap frames behind a bad CRC add nothing. A frame lost while an episode is open, including one
+opened by a corrupted ack-only frame or duplicate that no replay answers,
+adds nothing, gets no nak, and is replayed when the partner's replay timer
+expires. This applies from release 1.2.
 Releases 1.0 and 1.1 count every frame dropped for a gap.
 
 ``LOST_FLITS`` counts every flit that the bridge takes and never delivers. A
@@ -164,7 +170,7 @@ the mesh sent less those that left on ``phy_tx_data`` in new frames, plus the
 flits of accepted frames that never reached the mesh. A frame sampled on
 ``phy_rx_data`` at a rising edge of ``clk`` is judged only if the link is in
 INIT or RUN before that edge and before the next one, so a frame sampled on
-the edge that enters FAILED, or on the edge before it, is ignored whole.
+the edge that enters FAILED is ignored whole.
 
 Where requests meet
 -------------------
@@ -177,15 +183,19 @@ REQ, SNP and RSP for the one control slot   round robin among networks with a fl
 DAT and a control flit                      independent slots, both go in the same frame
 new frames and a replay                     the replay goes first; new frames wait until its last read
 a nak and a replay timeout in one cycle     the nak is taken, the replay starts after its named frame,
-                                            and the timer restarts
+                                            the timer restarts, and the timeout is not counted
 a nak or timeout during a replay            the replay restarts from the new first frame
 an owed ack and nak                         both go in the next frame
 credit returns and a null frame             a null frame with returns pending is sequenced
 register write and a counter event in       the write wins and the event is not counted
 one cycle
-CREDIT_LIMIT write in INIT or RUN           stored, and used from the next INIT
+CREDIT_LIMIT write in INIT or RUN           stored, and never used, because only ``rst_n`` leads to INIT
+                                            again and it restores the reset value
 REPLAY_TIMEOUT or FAIL_LIMIT write          used from the next cycle; the timer compares against the
-                                            live value
+                                            live value. A ``REPLAY_TIMEOUT`` at or below the count
+                                            already reached expires the timer at once. A
+                                            ``FAIL_LIMIT`` at or below the timeouts already counted in
+                                            a row makes the next timeout fatal
 LINK_ENABLE cleared in INIT or RUN          fatal, the link goes to FAILED
 LINK_ENABLE set in FAILED                   no effect, only ``rst_n`` leaves FAILED
 a request during a core reset               waits with ``reg_ack`` low, then is performed once

@@ -156,9 +156,11 @@ code event
 ==== ==========================================================================
 1    ``phy_link_up`` low
 2    ``LINK_ENABLE`` cleared
-3    an INIT frame with a good CRC in RUN that is not a duplicate (see below)
+3    an INIT frame with a good CRC, once the partner's advertisement is
+     complete, that is not a duplicate (receive rule 5), in INIT as in RUN
 4    an ack or nak naming a frame outside the transmit window
-5    ``FAIL_LIMIT`` replay timeouts in a row without ack progress, in RUN only
+5    ``FAIL_LIMIT`` replay timeouts in a row without ack progress, in RUN
+     only; the last of them is counted in ``TIMEOUTS`` and starts no replay
 6    a sequenced frame with a good CRC while the partner's advertisement is
      still incomplete
 ==== ==========================================================================
@@ -228,20 +230,26 @@ INIT or RUN, apart from the window after DOWN (see Link states). In order:
    for a gap, so one lost frame counts once for each frame that arrives
    before its replay.
 5. An INIT frame once the partner's advertisement is complete is a duplicate
-   if ``expected_seq`` is 5 (no sequenced frame accepted yet) and its sequence
-   number is 4 or less. It is dropped with a fresh ack owed. Any other INIT
-   frame is fatal event 3. So is a duplicate whose ack field names 511 (none
-   of our frames) after our own INIT frame 4 was acknowledged, because only a
-   partner that was reset alone sends that. This test comes before rule 2
-   takes the frame's ack.
+   if ``expected_seq`` is 5 and its sequence number is 4 or less, and is then
+   dropped with a fresh ack owed. ``expected_seq`` is 5 before any sequenced
+   frame is accepted, and again after every 512 sequenced frames. Any other
+   INIT frame is fatal event 3, in INIT as in RUN. So is a duplicate whose ack
+   field names 511 (none of our frames) after our own INIT frame 4 was
+   acknowledged, because only a partner that was reset alone sends that. This
+   test comes before rule 2 takes the frame's ack.
 6. A sequenced frame while the partner's advertisement is incomplete is fatal
    event 6. It can only arrive after our own side was reset alone.
 
 A nak names ``expected_seq`` - 1, the last frame accepted, like an ack. One
-nak is sent per error episode. If it is lost, the partner's replay timer ends
-the episode. Because rule 2 takes acks from every good frame and rule 4 acks
-duplicates again, a corrupted ack-only frame on a quiet link cannot take the
-link down. The next good frame from either side repairs it.
+nak is sent per error episode. An error episode opens with the error that
+owes its nak and ends only when a frame is accepted. If the nak is lost, the
+frame accepted from the partner's timeout replay ends it. A frame lost while
+an episode is open, including one opened by a corrupted ack-only frame or
+duplicate that no replay answers, adds nothing to ``SEQ_ERRORS``, gets no
+nak, and is replayed when the partner's replay timer expires. Because rule 2
+takes acks from every good frame and rule 4 acks duplicates again, a
+corrupted ack-only frame on a quiet link cannot take the link down. The next
+good frame from either side repairs it.
 
 Note that a receiver only compares kinds against its own receive half. A side
 whose own INIT frame 4 is still unacknowledged, and which is therefore still
@@ -258,22 +266,26 @@ with it.
 
 When the transmitter receives an ack or nak naming *a* inside the window,
 ``acked_seq`` becomes *a*, freeing the replay entries up to it. A nak then
-also starts a replay of the frames *a* + 1 to ``next_seq`` - 1. The replay
-timer counts cycles while frames are outstanding and no replay runs, and
-restarts on every ack progress. When it reaches ``REPLAY_TIMEOUT`` a replay
-of all outstanding frames starts and the timeout is counted. A nak or a
-timeout that comes during a replay restarts it from its new first frame.
+also starts a replay of the frames *a* + 1 to ``next_seq`` - 1. A nak that
+names the last frame sent starts no replay and is not counted in
+``REPLAYS``. The replay timer counts cycles while frames are outstanding and
+no replay runs, and restarts on every ack progress. When it reaches
+``REPLAY_TIMEOUT`` the timeout is counted and a replay starts: in RUN of all
+outstanding frames, and in INIT of the INIT frames from sequence number 0. A
+nak or a timeout that comes during a replay restarts it from its new first
+frame.
 Frames that are already past the replay read when the replay restarts are
 still sent, and the partner drops them as gaps or duplicates. An ack that
 arrives during a replay and covers the replay read pointer moves the pointer
-to the frame after the ack, and the replay ends if that is ``next_seq``, so an
-acknowledged frame is never read again.
+to the frame after the ack, and the replay ends if that is ``next_seq``, so a
+sequenced frame is never read again once it is acknowledged.
 
 In INIT the replay timer also runs while nothing is outstanding but the
-partner's advertisement is still incomplete. Such a timeout replays the five
-INIT frames from sequence number 0, so a partner that comes up late, or that
-lost our frames while it was down, still gets our advertisement. Entering RUN
-ends an INIT replay.
+partner's advertisement is still incomplete. Every timeout in INIT replays the
+INIT frames from sequence number 0, those already acknowledged included: with
+frames 0 and 1 acknowledged and 2 to 4 outstanding, it sends 0 to 4. So a
+partner that comes up late, or that lost our frames while it was down, still
+gets our advertisement. Entering RUN ends an INIT replay.
 
 New frames wait while a replay runs, and new sequenced frames wait while the
 window is nearly full (see Transmit timing below).
@@ -312,7 +324,10 @@ Null frames
 
 When no INIT, sequenced or replayed frame is ready, the transmitter sends a
 null frame if it owes something and at least 16 cycles have passed since the
-last frame of any kind:
+last frame of any kind. The packer decides on a sequenced null frame one cycle
+before it is selected, so that frame can follow a replay of a single frame in
+the next cycle when the frame before that replay is 16 or more cycles back.
+The null frame is:
 
 * a sequenced null frame, if credit returns are pending (it carries up to 31
   per network, and the current ack);
@@ -323,10 +338,17 @@ leaves in an ack-only frame even with credit returns pending. Without that
 rule both sides can wait for each other's ack with full windows.
 
 A nak is not held back by the 16-cycle spacing. It leaves in the next cycle
-with no other frame, in an ack-only frame. A network frees at most one receive
-queue entry per cycle, so at most 16 credits build up between null frames and
-a 5-bit field keeps up with one-way traffic. On an idle link, once the last
-acks are paid, nothing is sent at all.
+with no other frame, in an ack-only frame, except while a replay starts: from
+the cycle in which a partner's nak reaches the transmitter (receive edge 4),
+or the replay timer is one count from expiry, until the first frame of the
+replay that follows (for up to two cycles where none follows), no ack-only
+frame is sent. A nak that falls due in that time leaves on the next frame, up
+to three cycles late, normally on the first replayed frame.
+
+A network frees at most one receive queue entry per cycle, so at most 16
+credits build up between null frames and a 5-bit field keeps up with one-way
+traffic. On an idle link, once the last acks are paid, nothing is sent at
+all.
 
 Credits
 ~~~~~~~
@@ -512,13 +534,17 @@ reset                  what it does                                        minim
                        queues and pointers empty, no CHI credits granted,
                        ``reg_ack`` held low; a register request pending at
                        the register port waits and is performed once after
-                       the reset
+                       the reset. Outputs on ``clk`` are idle after the
+                       first rising edge of ``clk`` that follows the fall
+                       of ``rst_n``
 ``reg_rst_n`` alone    register port front end idle, ``reg_ack`` low; the   4 ``reg_clk``
                        core and the link are untouched; an access already   cycles
                        seen by the core may still be performed once, and
                        none is started by the reset. ``reg_req`` must be
                        low during the reset, and a request raised right
-                       after it is served
+                       after it is served. ``reg_ack`` falls at the first
+                       rising edge of ``reg_clk`` after ``reg_rst_n``
+                       falls
 ====================== =================================================== ==========
 
 The ``rst_n`` minimum covers the two synchronizer stages, one stage of reset
@@ -580,11 +606,11 @@ Clock tree
 Every flop sits exactly one leaf cell below a buffer tree. The leaf is a
 synthesis clock gate for an enabled register, or a leaf buffer for the rest.
 The flow clones each synthesis gate so that every copy drives at most 16 flops
-that lie within a box of 20 um half perimeter, with no buffer below it, and
+that lie within a box of 28 um half perimeter, with no buffer below it, and
 gives the flops that hang straight on a tree net leaf buffers of the same kind.
 A leaf net drives flops, so the router takes it on the lowest signal layers,
-and a wide one is slow even with few flops. The width bound roughly doubles
-the number of leaves (about 1,100 against 520).
+and a wide one is slow even with few flops. The release 1.3 build has 849
+leaves: 783 leaf clock gates and 66 leaf buffers (run leaf-count).
 
 Four trees start from a buffer at the ``clk`` port: one below each branch gate
 and one below a root buffer of the ungated registers. Each tree net first gets

@@ -150,13 +150,14 @@ with ``rst_n``. A run fails the check when the shadow did not judge every
 frame since the link came up, since the received part would then be unknown.
 
 The ports do not show the edge on which the link enters FAILED after a
-register write or an event found inside the bridge, and the documents do not
-say whether a frame sampled on that edge is still judged. So the runs keep
-every frame with a flit away from the PHY receive port around that edge. The
-PHY holds back all frames to the bridge before ``LINK_ENABLE`` is cleared,
-and before ``phy_link_up`` falls in traffic both ways. The partner stops
-sending flits a few cycles before its out-of-window ack, and after a partner
-reset or with a silent partner no frame with a flit follows anyway.
+register write or an event found inside the bridge, so a run cannot tell
+which of the frames sampled around it are still judged (Inula-CLB interface,
+Registers). So the runs keep every frame with a flit away from the PHY
+receive port around that edge. The PHY holds back all frames to the bridge
+before ``LINK_ENABLE`` is cleared, and before ``phy_link_up`` falls in
+traffic both ways. The partner stops sending flits a few cycles before its
+out-of-window ack, and after a partner reset or with a silent partner no
+frame with a flit follows anyway.
 
 Runs
 ----
@@ -346,11 +347,6 @@ Where the documents leave a choice, the testbench takes the reading below.
   ack names a frame outside the window. The ack fields reach the transmitter
   at receive edge 4, and the window check follows there, so the receive-side
   event (3 or 6) is taken as the first one.
-* A replay started by a timeout counts in both ``TIMEOUTS`` and ``REPLAYS``.
-  A nak that names the last frame sent replays nothing, and the runs avoid
-  depending on whether it counts.
-* Undefined register bits are not checked. ``CTRL`` is checked in bit 0,
-  ``STATUS`` in bits 3 to 0 and ``REPLAY_CTRL`` in bits 19 to 0.
 * A nak dropped by the PHY together with the sequenced frame that carried it
   leaves a gap at the partner, which then naks and causes one more replay.
 * The one-frame-per-cycle checks use a router that uses a credit in the cycle
@@ -360,20 +356,9 @@ Where the documents leave a choice, the testbench takes the reading below.
   ``phy_tx_data`` 8 cycles after the ack was driven on ``phy_rx_data``. We
   allow 12 cycles before a covered frame counts as resent, and the same 12
   cycles bound the ack that a replay's first frame may follow.
-* INIT frames are replayed from 0 in INIT whatever was acknowledged, so the
-  checks on acknowledged frames apply to sequenced frames only.
 * The window after DOWN is timed from our first INIT frame on
   ``phy_tx_data``, which leaves a few cycles after the link enters INIT, and
   is expected to last until 16 cycles short of ``REPLAY_TIMEOUT`` from there.
-* A nak counts as outstanding for receive rule 4 from the error that owes it,
-  whether or not it has left yet, until the next accept.
-* Receive rule 3 clears an outstanding nak on an accept. We read it, as the
-  link model does, as ending the error episode, so a nak that has not left
-  by then is not sent at all. A nak sent later would name a frame accepted
-  after its error, which the nak check rejects.
-* Whether a frame sampled at the PHY receive port on the edge that enters
-  FAILED is still judged is left open, so the runs drive no frame with a flit
-  there (see Lost flits).
 * The first 48 cycles after the first INIT frame lie inside the window after
   DOWN whatever ``REPLAY_TIMEOUT`` holds, since it is at least 64. The bridge
   judges nothing there, so it owes no ack and no nak and sends INIT frames
@@ -397,8 +382,6 @@ What is not checked
   the acknowledge and those after the request. For ``SEQ_ERRORS`` the
   episode sweep shows that one of its loss points meets the clear, but not
   on which side of the boundary that point lies.
-* A ``CREDIT_LIMIT`` written in INIT or RUN being used at the next INIT,
-  because only ``rst_n`` leads to a next INIT and it restores the reset value.
 * The exact edge on which the window after DOWN ends, and a
   ``REPLAY_TIMEOUT`` written inside it. The runs check the window up to 16
   cycles short of its end, and otherwise only that the link comes up after
@@ -407,8 +390,27 @@ What is not checked
   every run, so the bypass of the reset synchronizers is not exercised, and
   its branch in ``clb_reset_sync`` is the one branch the runs leave uncovered.
 * That the ``LOST_FLITS`` count is complete two ``clk`` cycles after the
-  link enters FAILED. A register read takes about 80 ``clk`` cycles, so the
-  runs read it only once the mesh has stopped.
+  link enters FAILED. ``reg_ack`` rises up to six ``reg_clk`` cycles (60
+  ``clk`` cycles) after the request, and the cycle in which the core takes
+  the read does not show at the ports, so the runs read it only once the mesh
+  has stopped.
+* A nak that names the last frame sent, which starts no replay and is not
+  counted in ``REPLAYS`` (Inula-CLB specification, Transmit rules). The runs
+  do not depend on it.
+* Bits outside the register fields, which read as zero and ignore writes
+  (Inula-CLB interface, Registers), only in part: ``CTRL`` after writes to
+  unmapped addresses, ``CREDIT_LIMIT``, the cleared counters and
+  ``LOST_FLITS`` at saturation are compared in all 32 bits, ``CTRL`` is
+  otherwise checked in bit 0, ``STATUS`` in bits 3 to 0, ``REPLAY_CTRL`` in
+  bits 19 to 0 and ``FAIL_CAUSE`` in bits 2 to 0.
+* That the outputs on ``clk`` are idle from the first rising edge of ``clk``
+  after ``rst_n`` falls (Inula-CLB specification, Resets). The runs judge
+  them from 8 cycles into ``rst_n``.
+* A sequenced null frame in the cycle after a replay of a single frame, which
+  the specification allows when the frame before that replay is 16 or more
+  cycles back (Null frames). The null-frame check of every run takes 16
+  cycles from the replayed frame and would fail it; no run has met that
+  case.
 * A replay read pointer that moves back to the frame after an ack lying
   behind it. The first frame after such a move is the oldest unacknowledged
   frame, which the checks allow, and the partner drops the frames sent twice

@@ -120,6 +120,10 @@ cts-probe    uncommitted    clock tree   -        -        -         -          
                             placed
                             block
                             (stopped)
+leaf-count   24d9445        placement,   -        -        -         not run    not run  5,758      ``release_8.rst``
+                            fresh build,
+                            leaves
+                            counted
 ============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
 
 Timing in the cts-1 and route-1 rows is the flow's own (placement estimates,
@@ -146,7 +150,7 @@ release 1.3 candidate in ``release_7.rst`` (runs power-wb1, release-6 and
 release-7). The clock drivers' sizing is in ``power_2.rst`` (runs power-icg
 and eco-trial), the FF timing model as a hold view in ``integration_4.rst``
 (run integration-4, on release-7's hand-off views), and release 1.3 in
-``release_8.rst`` (runs release-8 and cts-probe). The power-t rows give the clock-tree stage's own timing on
+``release_8.rst`` (runs release-8, cts-probe and leaf-count). The power-t rows give the clock-tree stage's own timing on
 placement estimates, and the power-vt, eco-round-1 and detour-1 rows the
 flow's own extraction.
 

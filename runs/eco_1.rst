@@ -3,7 +3,8 @@ ECO 1: SEQ_ERRORS counts error episodes (runs eco1-1 to eco1-3)
 
 From release 1.2 a frame dropped for a sequence gap adds one to
 ``SEQ_ERRORS`` only when no nak is outstanding, so that one frame lost on the
-PHY reads as one however long the replay takes. The change is made as an ECO
+PHY while no error episode is open reads as one however long the replay
+takes. The change is made as an ECO
 on release 1.1's routed database (``build/clb/6_final.odb``), which ``make``
 still rebuilds from the released RTL and scripts. These runs were made in the
 working build at 8 threads, on the database of run release-4, which the

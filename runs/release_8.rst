@@ -215,6 +215,26 @@ signoff/clb.toml --release`` ran there from 16:11 to 16:21:
 Its exit status was 0. ``doc/signoff_report.rst`` was written from its reports
 (``make signoff-report REPORT_RUN=release-8``).
 
+Clock leaves (run leaf-count)
+-----------------------------
+
+The build was repeated to placement at commit 24d9445, whose stage inputs
+are those of f43a7ec, in an empty build folder with ``make cts
+NUM_THREADS=8``, and the leaf cells were counted on ``3_3_place.odb`` with an
+OpenROAD script run by hand: every drive of a flop's clock pin, and every
+clock gate apart from the three branch gates.
+
+.. code-block:: text
+
+   clock: 729 clones of synthesis clock gates, at most 16 flops within 28 um each
+   clock: 66 leaf buffers for flops on tree nets
+   clock: 220 cluster buffers, at most 8 leaf cells within 20 um each
+   leaf gates 783 leaf buffers 66 distinct flop clock drivers 849 kinds BUFx6f 66 ICGx5 783
+
+The release build has 849 leaves: 783 leaf clock gates (54 synthesis gates
+and 729 clones) and 66 leaf buffers. Release-8's ECO round sized the same
+numbers, 783 leaf clock gates and 220 cluster buffers.
+
 Not checked
 -----------
 

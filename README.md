@@ -126,9 +126,11 @@ port buffer 46 um from the pin), and the hold buffers.
 
 Release 1.2 is release 1.1 with ECO 1: `SEQ_ERRORS` counts a frame dropped
 for a sequence gap only when the gap opens an error episode, so that one frame
-lost on the PHY reads as one. Releases 1.0 and 1.1 count every frame dropped
-for a gap. At the release commit the RTL, bench and flow scripts stood as in
-1.1, so `make` there rebuilds release 1.1's database (`build/clb/6_final.odb`). The
+lost on the PHY while no episode is open reads as one. An episode ends only
+when a frame is accepted, and a frame lost while one is open adds nothing
+(specification, Receive rules). Releases 1.0 and 1.1 count every frame
+dropped for a gap. At the release commit the RTL, bench and flow scripts
+stood as in 1.1, so `make` there rebuilds release 1.1's database (`build/clb/6_final.odb`). The
 RTL, reference-model and bench change was `eco/seq_errors.patch`, which make
 applied to a copy in `build/eco1/src`. The netlist edit was
 `flow/clb/eco1.tcl`, made on release 1.1's routed database: one AND2 on the
