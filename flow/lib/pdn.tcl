@@ -4,6 +4,71 @@ source $::env(FLOW_LIB)/common.tcl
 
 read_db $out/2_1_floorplan.odb
 
+# The names of the block's and the technology's via definitions that have a cut not inside
+# their own metal on both of their layers
+proc loose_via_definitions {block} {
+    set loose {}
+    foreach via [concat [$block getVias] [[[$block getDataBase] getTech] getVias]] {
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        set metal [dict create]
+        set cuts {}
+        foreach box [$via getBoxes] {
+            set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[$box getTechLayer] in $layers} {
+                dict lappend metal [$box getTechLayer] $shape
+            } else {
+                lappend cuts $shape
+            }
+        }
+        set enclosed 1
+        foreach cut $cuts {
+            lassign $cut x0 y0 x1 y1
+            foreach layer $layers {
+                set shapes [expr {[dict exists $metal $layer] ? [dict get $metal $layer] : {}}]
+                set inside 0
+                foreach shape $shapes {
+                    lassign $shape a0 b0 a1 b1
+                    if {$a0 <= $x0 && $b0 <= $y0 && $a1 >= $x1 && $b1 >= $y1} {
+                        set inside 1
+                        break
+                    }
+                }
+                set enclosed [expr {$enclosed && $inside}]
+            }
+        }
+        if {!$enclosed} {
+            lappend loose [$via getName]
+        }
+    }
+    return $loose
+}
+
+# Removes every supply via of the named definitions; returns how many
+proc remove_vias {block names} {
+    set removed 0
+    if {![llength $names]} {
+        return 0
+    }
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                if {[$via getName] in $names} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                }
+            }
+        }
+    }
+    return $removed
+}
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -42,6 +107,15 @@ add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
+
+# Where a macro grid's strap was cut back short of a core strap's end, pdngen still joins it to
+# the M8 strap it only just reaches: a 28 nm overlap gets vias whose 32 nm cuts stand out of
+# their own M8 enclosure (V7.AUX.1). Such a via definition is found by its own shapes, and
+# each via of it removed; the strap keeps its vias to the other M8 straps that it crosses, and
+# check_power_grid below finds any strap left without one.
+set loose [loose_via_definitions [ord::get_db_block]]
+set removed [remove_vias [ord::get_db_block] $loose]
+puts "2_2_pdn: [llength $loose] via definitions with a cut outside their metal ([join $loose {, }]), $removed vias of them removed"
 
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $out/2_2_pdn.$net.rpt
