@@ -69,6 +69,41 @@ proc remove_vias {block names} {
     return $removed
 }
 
+# Makes every supply wire on the layer whose short side is at most limit_nm long, and whose
+# long side is longer than that, size_nm wide across its short side, about the same centre;
+# returns how many
+proc widen_short_pads {block layer_name limit_nm size_nm} {
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {round($limit_nm * $dbu / 1000.0)}]
+    set size [expr {round($size_nm * $dbu / 1000.0)}]
+    set layer [[[$block getDataBase] getTech] findLayer $layer_name]
+    set widened 0
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} {
+                    continue
+                }
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+                set type [$box getWireShapeType]
+                if {$y1 - $y0 <= $limit && $x1 - $x0 > $limit} {
+                    set y0 [expr {($y0 + $y1 - $size) / 2}]
+                    set y1 [expr {$y0 + $size}]
+                } elseif {$x1 - $x0 <= $limit && $y1 - $y0 > $limit} {
+                    set x0 [expr {($x0 + $x1 - $size) / 2}]
+                    set x1 [expr {$x0 + $size}]
+                } else {
+                    continue
+                }
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $type
+                incr widened
+            }
+        }
+    }
+    return $widened
+}
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -116,6 +151,14 @@ pdngen
 set loose [loose_via_definitions [ord::get_db_block]]
 set removed [remove_vias [ord::get_db_block] $loose]
 puts "2_2_pdn: [llength $loose] via definitions with a cut outside their metal ([join $loose {, }]), $removed vias of them removed"
+
+# The M3 pads of the via stacks from the M2 rails to the M5 straps are 90 x 34 nm bars across
+# M3's direction. Their 34 nm ends are short edges in the design rule manual's M1-M3 table, so
+# a signal wire on the next track, which the router keeps 18 nm away by the technology LEF,
+# needs 25 nm (M3.S.2, tip to side): release 1.3's block, rebuilt, had 2,003 such gaps of 21 nm. At 38 nm
+# the ends are long edges, and the side-to-side spacing of 18 nm holds for them.
+set widened [widen_short_pads [ord::get_db_block] M3 36 38]
+puts "2_2_pdn: $widened M3 pads widened to 38 nm"
 
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $out/2_2_pdn.$net.rpt
