@@ -190,7 +190,7 @@ model:
 # CI: function checks, mutants, coverage and the four-state reset simulation
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
-	$(MAKE) reset-x reset-x-fails
+	$(MAKE) reset-x reset-x-fails short-edges-fails drc-full-fails
 
 # CI: the flow through placement with its constraint checks, early sign-off and the
 # floorplan check, which must also be seen to fail on a wrong setting
@@ -203,7 +203,7 @@ ci-flow: place
 # not measure and the hand-off views. Each own check also runs once on a bad input and must
 # fail there.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = scan-sim scan-sim-fails reset-x reset-x-fails measure measure-check measure-fails \
+OWN_CHECKS = scan-sim scan-sim-fails reset-x reset-x-fails measure measure-check measure-fails drc-full drc-full-fails short-edges-fails \
              power-ratio power-ratio-fails power-breakdown power-breakdown-fails clock-detours clock-detours-fails
 signoff: finish $(REFERENCE_FLOORPLAN)
 	status=0; \

@@ -95,6 +95,11 @@ reason = "request fields held from the request until the acknowledge is seen; th
 [power]
 workload = "test=workload"
 
+# The design rule manual's spacing rules at short edges on M1 to M3, M8 and M9, on the whole
+# die: the kit's deck drops these markers (signoff/short_edges.drc says how)
+[decks]
+own = ["signoff/short_edges.drc"]
+
 # The ack valid bit is set in every frame the bridge sends (frame format, live header), so its
 # transmit register holds a constant and synthesis ties the port bit
 [[allow]]
