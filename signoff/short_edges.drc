@@ -1,13 +1,14 @@
 # Spacing at short edges: the rules of the ASAP7 design rule manual (sections "M1-M3 Design
 # Rules" and "M8-M9 Design Rules") whose spacing depends on the lengths of the two facing
-# edges. The kit's KLayout deck codes these rules so that a marker touching an edge of the
-# other length class is dropped, and so it finds no tip-to-side or tip-to-tip gap on M1 to
-# M3 and no tip-to-side gap on M8 and M9. Here each rule is a check between the facing edges
-# themselves, on the whole die.
+# edges. The kit's KLayout deck drops each marker that touches an edge of the other length
+# class: on pairs 1 nm too close it marked none of the M2 pairs (an 18 nm tip against a long
+# side, two 18 nm tips, a 30 nm stub beside a long wire), and the M8 tip-to-side pair only
+# under M8.S.3, which sign-off does not judge. Here each rule is a check between the facing
+# edges themselves, on the whole die.
 #
-# Run by sign-off as an own deck (items own/short_edges/RULE), and by make short-edges on a
-# GDS of its own: klayout -b -r signoff/short_edges.drc -rd input=GDS -rd top_cell=TOP
-# -rd report=LYRDB. Gaps are measured by projection: corner-to-corner spacing (M1.S.6 to
+# Run by sign-off as an own deck (items own/short_edges/RULE), and by make short-edges-fails
+# on test layouts; by hand: klayout -b -r signoff/short_edges.drc -rd input=GDS
+# -rd top_cell=TOP -rd report=LYRDB [-rd threads=N]. Gaps are measured by projection: corner-to-corner spacing (M1.S.6 to
 # M3.S.6) is not a short-edge rule and is left to the kit's deck.
 
 source($input, $top_cell)
