@@ -97,7 +97,7 @@ $(BUILD)/5_4_swap.stamp: $(BUILD)/5_3_eco.odb FORCE
 $(BUILD)/5_4_swap.odb: $(BUILD)/5_4_swap.stamp
 	$(OPENROAD) -log $(BUILD)/5_4_swap.log flow/$(DESIGN)/swap.tcl
 $(BUILD)/6_final.stamp: $(BUILD)/5_4_swap.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/finish.tcl
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/lib/finish.tcl flow/lib/pad_gaps.py flow/lib/eco_route.py
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	$(OPENROAD) -log $(BUILD)/6_final.log flow/lib/finish.tcl
 
