@@ -81,8 +81,9 @@ def rule_name(name):
 
 
 def main(gds, top_name, folder, jobs, known_file):
-    folder = Path(folder)
+    folder = Path(folder).resolve()
     folder.mkdir(parents=True, exist_ok=True)
+    gds = str(Path(gds).resolve())
     known = {}
     for line in Path(known_file).read_text().splitlines():
         if line.strip() and not line.startswith("#"):
@@ -117,6 +118,8 @@ def main(gds, top_name, folder, jobs, known_file):
             status = subprocess.run(argv, stdout=out, stderr=subprocess.STDOUT).returncode
         if status or "DECK FINISHED" not in log.read_text():
             raise RuntimeError(f"the deck stopped early on {path.name} (exit {status}); see {log}")
+        if not report.exists():
+            raise RuntimeError(f"the deck wrote no report for {path.name}; see {log}")
         rules, found = markers(report)
         if not rules:
             raise RuntimeError(f"{report} declares no rule")
