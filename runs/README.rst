@@ -124,6 +124,16 @@ leaf-count   24d9445        placement,   -        -        -         not run    
                             fresh build,
                             leaves
                             counted
+drc-before   4b8b265        final, GDS   -        -        -         -          V7.AUX.1 -          ``drc_1.rst``
+                            rebuilt in                                          14; M1
+                            a build                                             13,548,
+                            folder (drc                                         M3 2,003
+                            only, seed                                          short
+                            43)                                                 edges
+drc-fix      f611b35        final, GDS   +10.4    0        +9.6      0          M1 short 6,218      ``drc_1.rst``
+                            (OPEN)                                              edges
+                                                                                13,647
+                                                                                open
 ============ ============== ============ ======== ======== ========= ========== ======== ========== ==================
 
 Timing in the cts-1 and route-1 rows is the flow's own (placement estimates,
@@ -150,7 +160,9 @@ release 1.3 candidate in ``release_7.rst`` (runs power-wb1, release-6 and
 release-7). The clock drivers' sizing is in ``power_2.rst`` (runs power-icg
 and eco-trial), the FF timing model as a hold view in ``integration_4.rst``
 (run integration-4, on release-7's hand-off views), and release 1.3 in
-``release_8.rst`` (runs release-8, cts-probe and leaf-count). The power-t rows give the clock-tree stage's own timing on
+``release_8.rst`` (runs release-8, cts-probe and leaf-count). The layout faults that sign-off's sampled DRC
+and the kit's deck left out, and their fixes, are in ``drc_1.rst`` (runs
+drc-before and drc-fix). The power-t rows give the clock-tree stage's own timing on
 placement estimates, and the power-vt, eco-round-1 and detour-1 rows the
 flow's own extraction.
 

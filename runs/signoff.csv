@@ -8,19 +8,19 @@ clb,bench_tx_frames_per_cycle,1
 clb,bench_tx_latency_cycles,5
 clb,bench_workload_end_ns,4512.5
 clb,bench_workload_start_ns,2512.5
-clb,cell_area_um2,6219.01
+clb,cell_area_um2,6218.28
 clb,core_area_um2,30850.7
 clb,die_area_um2,31661.3
 clb,excepted_endpoints,812
 clb,exceptions,10
-clb,hold_slack_ns,0.009419
+clb,hold_slack_ns,0.009644
 clb,max_delays_ns,1
 clb,period_ns,1
-clb,power_mw,126.159
-clb,setup_slack_ns,0.011127
+clb,power_mw,126.155
+clb,setup_slack_ns,0.01043
 clb,synth_cells,28534
 clb,timed_endpoints,40242
-clb,wire_length_um,444068
+clb,wire_length_um,444047
 clb_eco1,bench_cycles,5973
 clb_eco1,bench_idle_end_ns,3092.5
 clb_eco1,bench_idle_start_ns,1592.5

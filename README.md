@@ -24,8 +24,10 @@ Releases are named by commit; the repository carries no tags. A release is
 rebuilt from its own commit: check out the commit in the table in a fresh
 clone with an empty `build/`, and run `make signoff NUM_THREADS=8` there. For
 1.2 that commit's `make signoff` rebuilds 1.1 and then applies ECO 1 to it.
-The present sources build release 1.3; the commits after 131dba6 add records
-only. They hold ECO 1 in the RTL, the reference model and the bench, so
+The present sources build release 1.3's design with two fixes to its supply
+grid (section Layout faults after release 1.3); that build's sign-off is
+SIGNOFF OPEN, with gaps at short edges on M1 pending, so it is no release.
+The sources hold ECO 1 in the RTL, the reference model and the bench, so
 `tb/` is release 1.2's bench.
 
 | release | commit | run | what changed |
@@ -45,6 +47,39 @@ never signed off. A second run (`release-3`) stopped at fill
 
 The design counts as signed off only when `signoff run` gives SIGNOFF PASS
 and every one of the project's own checks passes.
+
+## Layout faults after release 1.3
+
+Release 1.3's GDS breaks rules that its sign-off did not see
+(`runs/drc_1.rst`, run `drc-before`, on a rebuild of release 1.3):
+
+* V7.AUX.1 at 14 cuts: two supply vias at the bottom edge of the queue
+  macros `u_rx_queue.u_snp_low` and `u_rx_queue.u_rsp` (y = 51.48 um), whose
+  32 nm cuts stand 4 nm out of their M8. Sign-off's drc check reads 68 of the
+  die's 338 windows of 10 um, drawn towards the squares that hold more signal
+  wires, and its default draw held neither via; `--seed 43` draws them.
+* The design rule manual's spacing at short edges, which the kit's deck does
+  not find: 2,003 gaps of 21 nm on M3 between the 34 nm ends of the supply via
+  stacks' M3 pads and signal wires on the next track (M3.S.2), and 13,548 on
+  M1 (M1.S.2, S.4 and S.5) between the kit's cells' pins and rails and the
+  router's V1 pads on the pins.
+
+The power grid stage now removes every supply via whose cuts are not inside
+its own metal (the two above), and makes the stacks' M3 pads 38 nm across, so
+that their ends are long edges with 18 nm of spacing. The final stage cuts
+back by 1 nm any such pad that a signal wire's end faces closer than 25 nm
+(two in the present build). Sign-off also runs `signoff/short_edges.drc`,
+the manual's short-edge rules on M1 to M3, M8 and M9, on the whole GDS, and
+`make drc-full` runs the kit's deck on the whole die.
+
+The block built from the present sources (run `drc-fix`: `make signoff
+NUM_THREADS=8 SIGNOFF_FLAGS=--record`, `runs/drc_1.rst`) has no marker of
+V7.AUX.1 or of the short-edge rules on M2, M3, M8 and M9, and no marker of the
+kit's deck on the whole die outside the rules that `make drc-full` counts.
+Sign-off gives SIGNOFF OPEN: 28 checks pass, and drc is open on the M1
+gaps only, 6,169 (M1.S.2), 5,205 (M1.S.4) and 2,273 (M1.S.5), listed in
+`signoff/pending`. Setup is +10.4 ps (release 1.3: +11.1 ps, floor +10 ps),
+hold +9.6 ps, power 126.16 mW, IR drop 2.77%.
 
 ## Release 1.3
 
@@ -87,9 +122,11 @@ at 131dba6, which adds only the records and `runs/signoff.csv`.
 in `make signoff` (exit status 0, every one of the project's own checks
 passing and each `-fails` run failing on its bad input), and SIGNOFF PASS
 with 29 checks in the release run (`record` comparing the figures against
-`runs/signoff.csv`), exit status 0. Every figure with its limit is
-in the sign-off report, `doc/signoff_report.rst`, generated from the run's
-reports.
+`runs/signoff.csv`), exit status 0. That sign-off read a sample of the
+die's windows and no short-edge rule: release 1.3's GDS breaks V7.AUX.1 and
+the design rule manual's spacing at short edges (section Layout faults after
+release 1.3). The sign-off report, `doc/signoff_report.rst`, is that of run
+release-8; it was not made again for run drc-fix.
 
 | target | limit | result, run `release-8` | release 1.2 (run `release-5`) | from |
 |---|---|---|---|---|
@@ -106,7 +143,7 @@ reports.
 | SLVT share | at most 35% of cells | 7.30% | 7.76% | `make measure` |
 | outline and utilization | 2:1, 46% at the floorplan | core 249.48 x 123.66 um, die 31,661 um2; 51.3% routed | 51.6% routed | `make check-floorplan`, `make measure` |
 | cells | at most 58,000 | 28,534 synthesized, 38,732 routed, 6,219 um2 | 28,534, 38,704, 6,329 um2 | sign-off `size`, `make measure` |
-| routing, DRC, LVS, equivalence, gate-level bench | pass | pass | pass | sign-off |
+| routing, DRC, LVS, equivalence, gate-level bench | pass | pass; DRC on sampled windows only, and the layout breaks V7.AUX.1 and the manual's short-edge spacing (section Layout faults after release 1.3) | pass | sign-off |
 | static IR drop | at most 3% per rail; 2.78% from 1.2 | 2.02% VDD, 2.77% VSS (estimate, SRAM power) | 2.03%, 2.78% | sign-off `ir` |
 | clock slew at TT, port registers off the mean arrival | at most 60 ps, at most 50 ps | 37.4 ps, 26.4 ps | 28.1 ps, 36.1 ps | sign-off `clocks` |
 | pin nets of the ports, wire capacitance at SS | at most 5 fF (own limit) | 4.037 fF on `reg_clk`, 3.296 fF on the largest data port; none over | 3.264 fF | `make measure` |
@@ -198,10 +235,21 @@ Release 1.3 is the current release. Open:
 * SRAM figures (clock arrival at the macros, power, IR drop) rest on
   typical-only views and the specification's power estimates. Sign-off adds
   `power.macro_mw` to the Liberty figure of each macro.
-* DRC ran on the windows that sign-off samples; 51,910 markers in the rules
-  that stock blocks break too were not judged. For release 1.2, extra DRC
-  runs with seeds 2, 3, 9 and 23 drew windows that together cover all 211
-  shapes of ECO 1's gate and nets, and passed (`runs/eco_1.rst`).
+* M1 breaks the design rule manual's spacing at short edges in 13,647 places
+  in run drc-fix (pending in sign-off): between the kit's cells' M1 pins and
+  rails, and the router's V1 pads on the pins, which the technology LEF
+  spaces by 18 nm where the manual asks 25 to 31 nm. In release 1.3's layout
+  481 of them lay between the kit's cells alone. No build has tried a
+  technology LEF with the manual's M1 rules for the router.
+* Sign-off's kit deck reads a sample of windows; `make drc-full` reads the
+  whole die, and counts without judging the rules listed in
+  `scripts/drc_full_counted.txt` (the kit's cells and their abutment, wire
+  rules that the technology LEF lacks, and via widths in the grid's arrays
+  and at the router's V5 vias). Those rules' markers are not fixed.
+* The kit's deck marks M4 and M5 tip-to-tip and parallel-run gaps on
+  adjacent tracks (M4.S.3 to S.5, M5.S.5) that neither sign-off nor `make
+  drc-full` judges (counts in `runs/drc_1.rst`); the short-edge deck does not
+  measure M4 to M7.
 
 The bench of release 1.2 passes all 12 runs on the present RTL and on release
 1.3's netlists, and the mutants and coverage pass in sign-off's draw (run
@@ -222,6 +270,8 @@ release-8).
 | `make scan-sim`, `make reset-x`, `make power-ratio` | scan shift through every chain, four-state reset simulation, idle-to-full power against the recovery's baseline |
 | `make power-breakdown` | power of every instance in both windows, by group: clock network, registers, logic by unit, hold buffers, leakage by Vt |
 | `make clock-detours` | clock nets whose global route runs far beyond their pins' span |
+| `make drc-full` | the kit's DRC deck on the whole die in 25 um tiles; the rules it counts without judging are listed with their reasons in `scripts/drc_full_counted.txt` |
+| `make short-edges-fails` | the short-edge deck that sign-off runs (`signoff/short_edges.drc`) on test pairs 1 nm too close and at the limit |
 | `make signoff` | the whole sign-off on a rebuilt design, then the checks above with their failing inputs, then the hand-off views |
 | `make integrator-check`, `make port-clock` | the hand-off views timed in a fresh session, port clock arrival per corner |
 | `make integrator-check-shift` | the same in the shift mode; it fails, since OpenSTA times almost no port there (`runs/integration_3.rst`) |
@@ -235,6 +285,7 @@ has a `-fails` target that feeds it a bad input and passes only when the check
 fails.
 
 Required tools: `signoff` (the sign-off command, which judges every check),
-Yosys with `read_slang`, OpenROAD, Verilator, KLayout, and the ASAP7 platform
+Yosys with `read_slang`, OpenROAD, Verilator, KLayout with a Python 3 that
+imports its `klayout` module (`$PYTHON_EXE`, else `python3`), and the ASAP7 platform
 of OpenROAD-flow-scripts under `$FLOW_HOME`, and Icarus Verilog for the scan
 and reset simulations. `make model` also needs `rumur` (Debian package).
