@@ -198,7 +198,8 @@ routed by ECO 1, setup +18.8 ps, hold +3.6 ps, skew 73.8 (78.2) ps, IR drop
 
 Release 1.3 is the current release. Open:
 
-* Setup at sign-off is +11.1 ps, 1.1 ps above its floor of 1% of the period.
+* Setup at sign-off is +11.1 ps in release 1.3 and +10.4 ps in run drc-fix,
+  1.1 and 0.4 ps above its floor of 1% of the period.
   The Vt recovery stops at 18 ps in the flow's own timing, and sign-off's
   extraction read 6.4 ps worse than the flow's in release-8 (3.8 ps in
   release-7), so a later build can come closer to the floor than planned.
